@@ -128,6 +128,14 @@ edges 1 ns apart, in the same phases in capture as in shift.
      - 39 to 32
      - Y- partition
 
+In capture and shift the controller drives every input pin and samples every
+output pin on the rising edge of ``scan_clk_top``, link and scan pins
+included. Scan pins get 444 ps outside the chip each way and the other pins
+their function-mode budgets. A partition's registers see their own scan clock
+about 575 ps after its pin edge, so a link pin timed on that clock would miss
+hold by some 400 ps, while from the top's edge it is a path of one to four
+fifths of the period.
+
 ``test_mode`` stays high in capture and shift and selects the scan clock for
 every register of the block, the AHB-Lite domain included. ``scan_en`` is
 high in shift only, and the controller must change it only in a scan period

@@ -5,6 +5,7 @@ TOP_THREADS := 6
 TOP_RUN = $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit
 TOP_TCL = flow/load.tcl flow/top_load.tcl flow/tonalite_mdu.cfg.tcl
 TOP_SDC := constraints/tonalite_mdu.flow.sdc
+TOP_SDC_FILES := $(TOP_SDC) constraints/tonalite_mdu.flow.tcl constraints/tonalite_mdu.common.tcl
 PARTITION_LEFS ?= build/mdu_port_ns/views/mdu_port_ns.lef build/mdu_port_ew/views/mdu_port_ew.lef
 PARTITION_LIBS_SS ?= $(wildcard build/mdu_port_ns/views/mdu_port_ns_ss.lib build/mdu_port_ew/views/mdu_port_ew_ss.lib)
 PARTITION_LIBS_FF ?= $(wildcard build/mdu_port_ns/views/mdu_port_ns_ff.lib build/mdu_port_ew/views/mdu_port_ew_ff.lib)
@@ -60,21 +61,21 @@ build/tonalite_mdu/bumps.toml: build/tonalite_mdu/2_2_pdn.odb ;
 
 # Placement
 build/tonalite_mdu/stamps/3_place: build/tonalite_mdu/2_2_pdn.odb FORCE
-	$(call stamp,flow/top_place.tcl scripts/scan_stitch.tcl $(TOP_TCL) $(TOP_SDC) $(PARTITION_LIBS_SS) build/tonalite_mdu/2_2_pdn.odb,$(TOOL_VERSIONS))
+	$(call stamp,flow/top_place.tcl scripts/scan_stitch.tcl $(TOP_TCL) $(TOP_SDC_FILES) $(PARTITION_LIBS_SS) build/tonalite_mdu/2_2_pdn.odb,$(TOOL_VERSIONS))
 
 build/tonalite_mdu/3_place.odb: build/%/3_place.odb: build/%/stamps/3_place
 	$(call run_stage,3_place,$(TOP_VIEWS) $(TOP_RUN) flow/top_place.tcl,$(TOP_SDC))
 
 # Clock tree, partition clock balance and repair on propagated clocks
 build/tonalite_mdu/stamps/4_cts: build/tonalite_mdu/3_place.odb FORCE
-	$(call stamp,flow/top_cts.tcl flow/top_repair.tcl $(TOP_TCL) $(TOP_SDC) $(PARTITION_LIBS_SS) $(PARTITION_LIBS_FF) build/tonalite_mdu/3_place.odb,$(TOOL_VERSIONS))
+	$(call stamp,flow/top_cts.tcl flow/top_repair.tcl $(TOP_TCL) $(TOP_SDC_FILES) $(PARTITION_LIBS_SS) $(PARTITION_LIBS_FF) build/tonalite_mdu/3_place.odb,$(TOOL_VERSIONS))
 
 build/tonalite_mdu/4_cts.odb: build/%/4_cts.odb: build/%/stamps/4_cts
 	$(call run_stage,4_cts,$(TOP_VIEWS) $(TOP_RUN) flow/top_cts.tcl,$(TOP_SDC))
 
 # Global route and repair on its parasitics
 build/tonalite_mdu/stamps/5_1_global_route: build/tonalite_mdu/4_cts.odb FORCE
-	$(call stamp,flow/top_route.tcl flow/top_repair.tcl $(TOP_TCL) $(TOP_SDC) $(PARTITION_LIBS_SS) $(PARTITION_LIBS_FF) build/tonalite_mdu/4_cts.odb,$(TOOL_VERSIONS))
+	$(call stamp,flow/top_route.tcl flow/top_repair.tcl $(TOP_TCL) $(TOP_SDC_FILES) $(PARTITION_LIBS_SS) $(PARTITION_LIBS_FF) build/tonalite_mdu/4_cts.odb,$(TOOL_VERSIONS))
 
 build/tonalite_mdu/5_1_global_route.odb: build/%/5_1_global_route.odb: build/%/stamps/5_1_global_route
 	$(call run_stage,5_1_global_route,ROUTE_STEP=global $(TOP_VIEWS) $(TOP_RUN) flow/top_route.tcl,$(TOP_SDC))

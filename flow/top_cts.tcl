@@ -109,13 +109,24 @@ proc driver_position {net} {
   return {0 0 0}
 }
 
+# An SRAM clock pin loads 25 fF and sits at the far end of a long leaf
+# net, which clocked the last SRAM some 200 ps after the mean register and
+# called for a hold buffer on most of its inputs. Each SRAM therefore gets a
+# BUFx12 of its own beside its pins, fed from the input of the nearest
+# leaf buffer, which puts it on the leaf level in step with the registers.
+set sram_driver [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_drivers {}
 foreach entry $sram_clocks {
   lassign $entry iterm net_name
-  set leaves [leaf_nets [$block findNet $net_name]]
+  set inst [$iterm getInst]
+  if {[dict exists $sram_drivers [$inst getName] $net_name]} {
+    $iterm connect [dict get $sram_drivers [$inst getName] $net_name]
+    continue
+  }
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e12
-  foreach leaf $leaves {
+  foreach leaf [leaf_nets [$block findNet $net_name]] {
     lassign [driver_position $leaf] found dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$distance < $best_distance} {
@@ -124,10 +135,29 @@ foreach entry $sram_clocks {
     }
   }
   if {$best eq ""} {
-    puts "FAIL: no leaf of the $net_name tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    puts "FAIL: no leaf of the $net_name tree for [$inst getName]/[[$iterm getMTerm] getName]"
     exit 1
   }
-  $iterm connect $best
+  set leaf_driver ""
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf_driver [$leaf_iterm getInst]
+    }
+  }
+  set feed $best
+  if {$leaf_driver ne "" && [$leaf_driver findITerm A] ne "NULL"} {
+    set feed [[$leaf_driver findITerm A] getNet]
+  }
+  set name "[$inst getName]_[[$iterm getMTerm] getName]_driver"
+  set driver [odb::dbInst_create $block $sram_driver $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect $feed
+  [$driver findITerm Y] connect $net
+  $iterm connect $net
+  $driver setLocation [expr {int($x)}] [expr {int($y)}]
+  $driver setPlacementStatus PLACED
+  dict set sram_drivers [$inst getName] $net_name $net
 }
 puts "SRAM clock pins joined to the register tree: [llength $sram_clocks]"
 detailed_placement

@@ -48,21 +48,36 @@ proc repair_partition_setup {margin args} {
 }
 
 # Hold repair
-# In capture and shift the ports that meet a partition directly (links and
-# the partitions' scan pins) count from its scan clock, which clocks no
-# register of the top, so their budgets are taken from an ideal clock while
-# the partition's registers see that clock some 600 ps later. Repair would
-# put that much delay on every such bit, so these paths are left out of the
-# flow's hold repair and stay for sign-off to judge. Every other hold path,
-# test mode included, is repaired. Hold buffers are capped at a tenth of the
-# instances, and a repair that reaches the cap leaves the rest open.
+# Every hold path is repaired, test mode included. Hold buffers are capped
+# at a tenth of the instances, and a repair that reaches the cap leaves the
+# rest open.
+#
+# A link wire runs straight from its pin at the die edge into the partition
+# beside it, with no row in between. A hold buffer on it lands in the centre,
+# some 50 um away across the partition, and the two long wires that result
+# overflowed the top's global route by 21,000 gcells. These wires are
+# therefore kept as they are, and their hold at the top is left to sign-off.
+proc port_to_partition_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getBTerms]] != 1} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getType] eq "BLOCK"
+        && [string match u_port_* [[[lindex $iterms 0] getInst] getName]]} {
+      lappend nets [get_nets [$net getName]]
+    }
+  }
+  return $nets
+}
+
 proc repair_link_hold {} {
-  set phases [get_clocks {scan_clk_xp scan_clk_xm scan_clk_yp scan_clk_ym}]
-  set_false_path -hold -from [all_inputs] -to $phases
-  set_false_path -hold -from $phases -to [all_outputs]
+  set links [port_to_partition_nets]
+  puts "link wires kept out of hold repair: [llength $links]"
+  set_dont_touch $links
   if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
     puts "hold repair stopped: $message"
   }
-  unset_path_exceptions -hold -from [all_inputs] -to $phases
-  unset_path_exceptions -hold -from $phases -to [all_outputs]
+  unset_dont_touch $links
 }

@@ -77,10 +77,20 @@ if {$step eq "global"} {
   repair_link_hold
   set report $out/reports/5_1_congestion_repaired.rpt
   file delete $report
+  # Incremental rerouting of the repaired nets stalls for hours wherever
+  # overflow is left, so its rip-up rounds are bounded, and a route that
+  # still overflows is done afresh.
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report
+  global_route -end_incremental -congestion_iterations 3 -allow_congestion -congestion_report_file $report
   set overflow [overflow_count $report]
+  if {$overflow > $overflow_allowed} {
+    puts "incremental route after repair leaves $overflow congested edges, routing afresh"
+    file delete $report
+    global_route -congestion_report_file $report -allow_congestion -verbose \
+      -congestion_iterations $congestion_iterations -grid_origin [routing_grid_origin]
+    set overflow [overflow_count $report]
+  }
   puts "global route after repair leaves $overflow congested edges"
   if {$overflow > $overflow_allowed} {
     puts "FAIL: global route after repair leaves $overflow congested edges (report in $report)"
