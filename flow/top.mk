@@ -74,11 +74,13 @@ build/tonalite_mdu/4_cts.odb: build/%/4_cts.odb: build/%/stamps/4_cts
 	$(call run_stage,4_cts,$(TOP_VIEWS) $(TOP_RUN) flow/top_cts.tcl,$(TOP_SDC))
 
 # Global route and repair on its parasitics
+# TOP_ROUTE_REPAIR=0 skips the repair after global route.
+TOP_ROUTE_REPAIR ?= 1
 build/tonalite_mdu/stamps/5_1_global_route: build/tonalite_mdu/4_cts.odb FORCE
-	$(call stamp,flow/top_route.tcl flow/top_repair.tcl $(TOP_TCL) $(TOP_SDC_FILES) $(PARTITION_LIBS_SS) $(PARTITION_LIBS_FF) build/tonalite_mdu/4_cts.odb,$(TOOL_VERSIONS))
+	$(call stamp,flow/top_route.tcl flow/top_repair.tcl $(TOP_TCL) $(TOP_SDC_FILES) $(PARTITION_LIBS_SS) $(PARTITION_LIBS_FF) build/tonalite_mdu/4_cts.odb,$(TOOL_VERSIONS) repair $(TOP_ROUTE_REPAIR))
 
 build/tonalite_mdu/5_1_global_route.odb: build/%/5_1_global_route.odb: build/%/stamps/5_1_global_route
-	$(call run_stage,5_1_global_route,ROUTE_STEP=global $(TOP_VIEWS) $(TOP_RUN) flow/top_route.tcl,$(TOP_SDC))
+	$(call run_stage,5_1_global_route,ROUTE_STEP=global TOP_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) $(TOP_VIEWS) $(TOP_RUN) flow/top_route.tcl,$(TOP_SDC))
 
 # Detailed route and fill
 build/tonalite_mdu/stamps/5_route: build/tonalite_mdu/5_1_global_route.odb FORCE

@@ -67,6 +67,13 @@ if {$step eq "global"} {
   # The global route reads up to 50 ps kinder than the extraction after
   # detailed routing, so setup repair aims 40 ps above zero. Hold is mended
   # again at both corners, and the touched nets are routed again.
+  # With TOP_ROUTE_REPAIR at 0 the stage ends here. On the top, hold repair
+  # on these parasitics reroutes after every buffer and had not ended after
+  # 40 minutes, so a routed top can then be had from the tree's repair alone.
+  if {!$::env(TOP_ROUTE_REPAIR)} {
+    write_db $out/5_1_global_route.odb
+    exit
+  }
   estimate_parasitics -global_routing
   set ::clock_tree_built 1
   read_constraints
