@@ -72,8 +72,6 @@ set receive_end [expr {$mirror - $crossbar_middle - 1.0}]
 # wider band above.
 set site_width 0.054
 set row_height 0.27
-set pair_channel 10.8
-set sram_depth 5.4
 
 # The M5 straps run across the SRAMs, and one that passes within a micron
 # of a pin edge leaves its M4 pins no room for access vias. A pair is

@@ -30,6 +30,13 @@ set target_utilization 0.56
 # which fixes where mirrored crossbar pins meet.
 set channel_width 10.0
 
+# Input buffer SRAM pairs
+# The two SRAMs of a pair face each other across a channel, and the pair
+# stands this far in from the outer edge, which leaves the input register a
+# band along the link pins.
+set pair_channel 10.8
+set sram_depth 5.4
+
 # Routing
 set max_routing_layer M6
 
