@@ -166,8 +166,10 @@ dict for {parent_name clocks} $runs {
   set size [expr {int(ceil([llength $clocks] / double($count)))}]
   for {set run 0} {$run < $count} {incr run} {
     set members [lmap clock [lrange $clocks [expr {$run * $size}] [expr {($run + 1) * $size - 1}]] {lindex $clock 0}]
+    # The copy and its net must not share a name, or the written netlist
+    # declares a wire and a cell alike and no reader accepts it.
     set driver [odb::dbInst_create $block [$parent getMaster] "${parent_name}_gates$run"]
-    set net [odb::dbNet_create $block "${parent_name}_gates$run"]
+    set net [odb::dbNet_create $block "${parent_name}_gates${run}_clock"]
     $net setSigType CLOCK
     [$driver findITerm A] connect [[$parent findITerm A] getNet]
     [$driver findITerm Y] connect $net
