@@ -243,6 +243,9 @@ needs. At global route the resizer had left -81 ps (its own view, with the
 margins of the flow SDC) at a cloned clock gate's enable, and detailed
 routing was started all the same so that the level could be judged.
 
+.. image:: pictures/mdu_port_ew_second_final.png
+   :alt: mdu_port_ew of the second pass after routing and fill
+
 Sign-off
 --------
 

@@ -9,8 +9,10 @@ the top in `top-rail-ties.rst`_, and the first full sign-off run of
 on the top's own chain flush is in `top-shift-ir.rst`_, the top's clock tree
 and global route in `top-route.rst`_, the partitions' new clock stage, SRAM
 grid and ECO stage in `partition-clock-tree.rst`_, `partition-sram-grid.rst`_
-and `partition-eco.rst`_, and the first pass of every level to GDS and
-sign-off in `first-pass.rst`_. Slack is at SS with 5% OCV
+and `partition-eco.rst`_, the first pass of every level to GDS and
+sign-off in `first-pass.rst`_, the second pass of the partitions in
+`partition-second-pass.rst`_ and the clocked top's global route in
+`top-second-pass.rst`_. Slack is at SS with 5% OCV
 derates and the setup uncertainty of 26.7 ps; before the clock tree the clocks
 are ideal and the wires estimated, so those figures are not sign-off figures.
 Area is the standard-cell area without taps. Every figure rests on the
@@ -119,6 +121,39 @@ abstract SRAM models and is an estimate.
      - not run
      - 37,698
      - 5,032
+   * - `second partition pass <partition-second-pass.rst>`_
+     - mdu_port_ew
+     - cccd78e with the fixes of 6da3bae
+     - GDS with no router violation, full sign-off
+     - -14.8 (sign-off)
+     - -119.4
+     - +3.7 (FF, sign-off)
+     - 0
+     - 0 (router; sign-off's routing, DRC and LVS find nothing)
+     - 30,582
+     - 3,955
+   * - `second partition pass <partition-second-pass.rst>`_
+     - mdu_port_ns
+     - cccd78e with the fixes of 6da3bae
+     - global route; detailed route not finished at landing
+     - not measured
+     - not measured
+     - not measured
+     - 20 first, 17 final
+     - 2,882 after the router's second round
+     - not measured
+     - not measured
+   * - `top second pass <top-second-pass.rst>`_
+     - tonalite_mdu
+     - 4e5d961, global route of fd3967a
+     - global route without repair; detailed route started
+     - -137.5 after the tree's setup repair
+     - not measured
+     - -125.2 at the repair's buffer cap
+     - 4 clocked
+     - not finished
+     - 43,652
+     - not measured
 
 .. _bench-credit-timing.rst: bench-credit-timing.rst
 .. _top-partition-views.rst: top-partition-views.rst
@@ -130,3 +165,5 @@ abstract SRAM models and is an estimate.
 .. _partition-sram-grid.rst: partition-sram-grid.rst
 .. _partition-eco.rst: partition-eco.rst
 .. _first-pass.rst: first-pass.rst
+.. _partition-second-pass.rst: partition-second-pass.rst
+.. _top-second-pass.rst: top-second-pass.rst

@@ -7,30 +7,32 @@ hardened port partitions (`mdu_port_ew` twice, `mdu_port_ns` twice) in a pinwhee
 
 ![Top level after placement: four partitions in a pinwheel around the centre, which holds the top's logic and its 17 SRAMs](runs/pictures/tonalite_mdu_place.png)
 
-**The design is not signed off.** In this pass both partitions were taken to GDS and run through the whole `signoff
-run`: `mdu_port_ns` is SIGNOFF OPEN (22 checks pass, the rest open with their figures in `signoff/pending`), and
-`mdu_port_ew` was routed with 17,593 violations left and fails more checks, all listed. The top is clocked but not
-routed. The table gives each target's latest measured figure and the run that made it. Every figure that
-involves the SRAMs rests on their abstract models and is an estimate.
+**The design is not signed off.** Both partitions have been taken to GDS and through the whole `signoff run`:
+`mdu_port_ns` (first pass) is SIGNOFF OPEN, and `mdu_port_ew` (second pass) now routes with no violation but is
+SIGNOFF FAIL, mainly because its netlist repeats names that the clock stage gave (fixed since, not rebuilt). The
+top is clocked and its global route is clean (4 overflowing gcells, against 21,523 before); its detailed route was
+running at this landing, so it has no GDS and no sign-off run yet. The table gives each target's latest measured
+figure and the run that made it. Every figure that involves the SRAMs rests on their abstract models and is an
+estimate.
 
 ## Targets and measured results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ns` routed: -2.3 ps on 1 of 9,679 endpoints (sign-off's extraction; the flow's report agrees); top placed: +2.9 ps, every partition pin group at least 71 ps | sign-off of `mdu_port_ns`, commit da8823e (runs/first-pass.rst); top placement (runs/top-route.rst) | open: 2.3 ps short in `mdu_port_ns`; `mdu_port_ew` and the top not routed |
-| hold at FF, every mode | 8 ps uncertainty | `mdu_port_ns` routed: +1.8 ps at FF in func, capture and shift; `mdu_port_ew` -14.0 ps at FF on 27 scan hops | sign-off of `mdu_port_ns` (da8823e) and `mdu_port_ew` (416f492) | met in `mdu_port_ns`; the top's clock stage leaves -85 ps after its repair cap |
-| fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | `mdu_port_ns`: capture setup +13.6 ps at SS; top: each scan clock padded to `clk`'s arrival at its partition within 7 ps | sign-off of `mdu_port_ns`; top clock stage (runs/top-route.rst) | open at the top |
+| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ns` routed (first pass): -2.3 ps on 1 of 9,679 endpoints; `mdu_port_ew` routed clean (second pass): -14.8 ps on 24 of 9,808 (class-table SRAM to `xb_req_outs`); top after its clock stage: -137.5 ps on 66 link inputs of the `mdu_port_ew` copies, set by that level's first-pass view | sign-off of `mdu_port_ns` (da8823e, runs/first-pass.rst) and of `mdu_port_ew` (flow of 6da3bae, runs/partition-second-pass.rst); top clock stage (4e5d961, runs/top-second-pass.rst) | open at every level |
+| hold at FF, every mode | 8 ps uncertainty | `mdu_port_ns` routed: +1.8 ps at FF in func, capture and shift; `mdu_port_ew` second pass: met at every corner, +3.7 ps at FF; top clock stage: -125 ps left at its cap of 4,436 hold buffers | sign-off of `mdu_port_ns` (da8823e) and `mdu_port_ew` (flow of 6da3bae); top clock stage (4e5d961) | met in both partitions; open at the top |
+| fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | `mdu_port_ns`: capture setup +13.6 ps at SS; `mdu_port_ew` second pass: capture and shift setup -17.7 ps at a cloned clock gate's enable; top: each scan clock padded to `clk`'s arrival at its partition within 11 ps, and every pin in test timed from `scan_clk_top` | sign-off of both partitions; top clock stage (4e5d961, runs/top-second-pass.rst) | open |
 | throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check, commit da8823e | met in RTL simulation |
 | head latency | at most 10 cycles | 6 cycles, STAGE_DEPTH 1 | sign-off bench check, commit da8823e | met in RTL simulation |
-| cells per level | at most 38,000 | `mdu_port_ns` 28,891 and `mdu_port_ew` 30,371 routed; top 37,698 placed | runs/first-pass.rst; runs/top-route.rst | met in `mdu_port_ns`; the top is at its ceiling before its clock tree |
-| whole design | about 95,000 instances | about 156,000 standard cells (`mdu_port_ns` 28,891 and `mdu_port_ew` about 30,400 after routing, twice each, and the top's 37,698 placed; taps and fill aside); 119,100 at synthesis | runs/first-pass.rst, runs/first-synthesis.rst | open: over 60% above the plan |
+| cells per level | at most 38,000 | `mdu_port_ns` 28,891 (first pass) and `mdu_port_ew` 30,582 (second pass) routed; top 43,652 after its clock stage (the legalizer's count, 4,436 hold buffers among them) | runs/first-pass.rst; runs/partition-second-pass.rst; runs/top-second-pass.rst | met in the partitions; over the ceiling at the top |
+| whole design | about 95,000 instances | about 162,600 standard cells (`mdu_port_ns` 28,891 and `mdu_port_ew` 30,582 after routing, twice each, and the top's 43,652 after its clock stage; taps and fill aside); 119,100 at synthesis | runs/first-pass.rst, runs/partition-second-pass.rst, runs/top-second-pass.rst, runs/first-synthesis.rst | open: over 70% above the plan |
 | scan | 8 chains a level, at most 900 flops | 8 chains of at most 558 flops in each partition, 8 of at most 681 at the top; `make scan-shift` flushes all 40 chains of the whole block (23,283 flops) | runs/first-pass.rst | met on the placed top and `mdu_port_ew` with the routed `mdu_port_ns` |
-| Vt mix | SLVT at most 25% of cells | `mdu_port_ns` 5.3% and `mdu_port_ew` 6.5% routed; top 0.6% placed | runs/first-pass.rst | met |
+| Vt mix | SLVT at most 25% of cells | `mdu_port_ns` 5.3% (first pass) and `mdu_port_ew` 6.0% (second pass) routed; top 0.6% placed | runs/first-pass.rst; runs/partition-second-pass.rst | met |
 | partition utilization | 56% at floorplan | 56.4% (176.31 x 52.38 um, both levels) | `scripts/check_targets.tcl` | met |
-| top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; global route of the placed top leaves 25 overflowing gcells over `u_port_xm` |
-| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ns` 1.33% on each rail, `mdu_port_ew` 1.30% VDD and 1.29% VSS, each at its class-table SRAM | sign-off of `mdu_port_ns` (da8823e) and `mdu_port_ew` (416f492) | open; the grid pairs of commit f5f36ce read 0.48% there on the grid alone, not yet through sign-off |
+| top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; global route of the clocked top leaves 4 overflowing gcells (M6) |
+| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ns` 1.33% on each rail, `mdu_port_ew` 1.30% VDD and 1.29% VSS (first pass), each at its class-table SRAM; the second-pass `mdu_port_ew` with the grid pairs could not be judged (its netlist stops the power analysis) | sign-off of `mdu_port_ns` (da8823e) and `mdu_port_ew` (416f492) | open |
 | static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.443% VDD, 0.595% VSS (placed), `mdu_port_ns` 0.767%, 0.768% (routed), top 52.9%, 48.3% (placed), all on the top's shift activity | `make shift-ir` (runs/top-shift-ir.rst) | open at the top: `u_port_ym`'s current enters the grid 41 um from the nearest M7 via |
-| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ns` SIGNOFF OPEN: slack, clocks, electrical, IR and rtl open (gatesim fixed since); `mdu_port_ew` (routed with 17,593 violations): 15 checks pass, slack (-106 ps setup, -14 ps hold at FF), clocks, electrical, IR (1.30%), routing, DRC, LVS (59 shorts) and rtl open; the top not routed | runs/signoff/mdu_port_ns.txt, runs/signoff/mdu_port_ew.txt | open |
+| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ns` (first pass) SIGNOFF OPEN: slack, clocks, electrical, IR and rtl open (gatesim fixed since); `mdu_port_ew` (second pass, routed clean) SIGNOFF FAIL: 12 checks pass, routing, DRC and LVS find nothing, the netlist checks stop on names that the clock stage shared (fixed in 3e38507, not rebuilt), slack, port skew (55.8 ps) and slew open; the top not yet through `signoff run` | runs/signoff/mdu_port_ns.txt, runs/signoff/mdu_port_ew-second.txt | open |
 
 Function is checked by the ten runs of the top-level testbench, which pass at every level with 100% of lines and
 branches covered (sign-off's bench and coverage checks, commit da8823e). `signoff run --only mutants` catches 28/30
@@ -39,20 +41,20 @@ each partition change per-entry writes of the input unit that no flit reaches af
 unicast entry, and a store and a poisoned tail on one entry in one cycle), so no bench run can catch them. The main
 open items are:
 
-- The partitions' clock trees: port skew 80.8 ps and clock slew 118 ps in `mdu_port_ns`. Commit f5f36ce moves the
-  clock gates up a level and gives each SRAM its grid pairs, which read 28.6 ps of skew and 49 ps of slew after the
-  tree (runs/partition-clock-tree.rst); that flow has not been routed yet.
-- The gatesim and rtl failures of `mdu_port_ns` came from an allocator check armed by a power-up value and from
-  register names that synthesis merged; both are fixed in commit 44cc8f7. gatesim then passes 20/20 on
-  `mdu_port_ew`; the rtl comparison on a netlist of the new synthesis leaves 26 registers, and no routed layout of
-  it has been judged.
-- `mdu_port_ew`: repair at global route made the legalizer move every cell, and the fresh route overflowed on 12,307
-  gcells; its detailed route was stopped by hand after four rounds with 17,593 violations, so its layout is
-  not clean, and its setup (-106 ps), routing, DRC and LVS (59 shorts) fail there (runs/first-pass.rst). The cause of
-  the move is not found.
-- The top's clock stage now finishes (setup met, hold -85 ps at the repair's buffer cap), but the global route of the
-  clocked top overflows on 21,523 gcells, 12,119 of them on M6 (25 on the placed top), so the top has no routed
-  database or GDS yet (runs/first-pass.rst).
+- The partitions' clock trees: port skew 80.8 ps in `mdu_port_ns` (first pass) and 55.8 ps in `mdu_port_ew` (second
+  pass, where clock slew now passes), against 44.4 ps.
+- The second-pass layouts repeat 43 names of the clock stage's gate drivers, so sign-off's netlist checks (gatesim,
+  equiv, structure, crossings, power, rtl, ir) stop on `mdu_port_ew`. The clock stage is fixed in commit 3e38507;
+  both partitions need a rebuild from the tree. `mdu_port_ns` of the second pass passed global route with 17
+  overflowing gcells and was still in detailed routing at this landing (runs/partition-second-pass.rst).
+- Setup: `mdu_port_ew` misses by 14.8 ps at SS and gives the top's crossbar inputs -2.9 ps against the 60 ps that
+  the top needs; the top misses by 137.5 ps on link inputs of the `mdu_port_ew` copies, on that level's first-pass
+  view.
+- The top: hold buffers on the link wires were legalized in the centre and overflowed its global route; those wires
+  are now kept out of hold repair, and every pin is timed from `scan_clk_top` in test. Hold repair on global-route
+  parasitics did not end in 40 minutes, so the routed top carries the clock stage's repair alone (-125 ps of hold
+  left at its buffer cap), and the top holds 43,652 cells against its ceiling of 38,000
+  (runs/top-second-pass.rst).
 - The top's shift IR (52.9%) and flat timing across the levels (-19.3 ps from the top to `u_port_ym`) fail.
 - An input whose multicast flits alternate classes at full rate can still fall behind its table lookups
   (design review R6).
