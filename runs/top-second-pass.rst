@@ -91,3 +91,29 @@ stopped. OpenROAD reroutes the touched nets after every change on these
 parasitics. The stage now takes ``TOP_ROUTE_REPAIR=0`` (fd3967a), which ends
 it after the global route. The routed top then carries the clock stage's
 repair alone, and its remaining setup and hold misses are for an ECO stage.
+
+Detailed route
+--------------
+
+The stage's first call stopped at once: ``detailed_route`` no longer takes
+``-bottom_routing_layer`` (DRT-0509). The layers are now set with
+``set_routing_layers`` to M2 to M7 (7de4588). Since the global route stage's
+stamp covers ``flow/top_route.tcl``, make would have routed globally again, so
+the detailed route, final stage and GDS merge were started by hand with
+make's environment on the database of the global route above, at 6 threads,
+at 01:40. Pin access took about 10 minutes. The router's first round had
+reached 30% with 45,186 violations after 32 minutes, and the run was still
+going at this landing, so the top has no routed database, GDS or sign-off
+run from this pass.
+
+Not run or not checked
+----------------------
+
+* ``signoff run`` on the top, and the project's scan shift, shift IR, flat
+  timing and target scripts on a routed top.
+* Hold at the top after global route, since the stage ran without repair.
+* Where the 4,436 hold buffers of the clock stage go: about 60% lie within
+  25 um of the channel mouths beside ``u_port_ym`` and ``u_port_xp``
+  (bins of 25 um at y = 50 to 75 um and x = 175 to 200 um), and the cap of
+  a tenth of the instances stopped the repair with -125 ps left. The paths
+  behind them were not read.
