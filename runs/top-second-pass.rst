@@ -112,8 +112,9 @@ Not run or not checked
 * ``signoff run`` on the top, and the project's scan shift, shift IR, flat
   timing and target scripts on a routed top.
 * Hold at the top after global route, since the stage ran without repair.
-* Where the 4,436 hold buffers of the clock stage go: about 60% lie within
-  25 um of the channel mouths beside ``u_port_ym`` and ``u_port_xp``
-  (bins of 25 um at y = 50 to 75 um and x = 175 to 200 um), and the cap of
-  a tenth of the instances stopped the repair with -125 ps left. The paths
-  behind them were not read.
+* Why the clock stage needs 4,436 hold buffers. About 79% of them lie in
+  two strips of 25 um, y = 50 to 75 um (the channel above ``u_port_ym`` and
+  the centre's edge beside it) and x = 175 to 200 um below y = 50 um (the
+  channel between ``u_port_ym`` and ``u_port_xp``), and the cap of a tenth
+  of the instances stopped the repair with -125 ps left. The paths behind
+  them were not read.
