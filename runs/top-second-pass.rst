@@ -112,9 +112,20 @@ Not run or not checked
 * ``signoff run`` on the top, and the project's scan shift, shift IR, flat
   timing and target scripts on a routed top.
 * Hold at the top after global route, since the stage ran without repair.
-* Why the clock stage needs 4,436 hold buffers. About 79% of them lie in
-  two strips of 25 um, y = 50 to 75 um (the channel above ``u_port_ym`` and
-  the centre's edge beside it) and x = 175 to 200 um below y = 50 um (the
-  channel between ``u_port_ym`` and ``u_port_xp``), and the cap of a tenth
-  of the instances stopped the repair with -125 ps left. The paths behind
-  them were not read.
+* The paths behind the clock stage's 4,436 hold buffers were read only on
+  the database before hold repair (``4_cts_setup.odb``, placement
+  estimates, the flow SDC, reports capped at 400 endpoints a group). About
+  79% of the buffers lie in two strips of 25 um: y = 50 to 75 um, along the
+  channel above ``u_port_ym``, over which the local port's pins stand on
+  M7, and x = 175 to 200 um below y = 50 um. The worst hold endpoints are
+  the SRAM write-data registers of the local input, fed straight from
+  ``loc_inj_flit``. Their clock passes ``u_local.u_input.u_in_gate`` and
+  reaches them at 348.8 ps at FF, while the port's budget counts from the
+  register nearest the mean arrival, at 296.1 ps. With a minimum input
+  delay of zero, each such bit misses by about 63 ps at FF (-105.6 ps at
+  SS), and all 400 reported endpoints of ``clk`` at FF are of this kind
+  (``u_ram.write_data``). In ``scan_clk_top`` the worst is -128.8 ps at FF,
+  and 310 of the 400 reported endpoints are the same registers. The clock
+  gate's extra level is the cause to remove, as the partitions' clock stage
+  does by moving gates one level up. The 25-um strip at x = 175 to 200 um
+  was not explained.
