@@ -116,8 +116,9 @@ Not run or not checked
   the database before hold repair (``4_cts_setup.odb``, placement
   estimates, the flow SDC, reports capped at 400 endpoints a group). About
   79% of the buffers lie in two strips of 25 um: y = 50 to 75 um, along the
-  channel above ``u_port_ym``, over which the local port's pins stand on
-  M7, and x = 175 to 200 um below y = 50 um. The worst hold endpoints are
+  channel above ``u_port_ym`` and so in the rows nearest the local port's
+  pins, which stand on M7 over that partition, and x = 175 to 200 um below
+  y = 50 um. The worst hold endpoints are
   the SRAM write-data registers of the local input, fed straight from
   ``loc_inj_flit``. Their clock passes ``u_local.u_input.u_in_gate`` and
   reaches them at 348.8 ps at FF, while the port's budget counts from the
