@@ -99,7 +99,7 @@ The stage's first call stopped at once: ``detailed_route`` no longer takes
 ``-bottom_routing_layer`` (DRT-0509). The layers are now set with
 ``set_routing_layers`` to M2 to M7 (7de4588). Since the global route stage's
 stamp covers ``flow/top_route.tcl``, make would have routed globally again, so
-the detailed route, final stage and GDS merge were started by hand with
+the detailed route, final stage and GDS merge were run outside make, with
 make's environment on the database of the global route above, at 6 threads,
 at 01:40. Pin access took about 10 minutes. The router's first round had
 reached 30% with 45,186 violations after 32 minutes, and the run was still
