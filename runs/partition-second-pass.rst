@@ -296,7 +296,8 @@ Not run or not checked
 ----------------------
 
 * ``mdu_port_ns`` has no routed database from this pass, so it has no GDS,
-  views or sign-off run.
+  views or sign-off run. Its detailed route stopped in the router's third
+  round (2,733 violations at 30% of it) before it finished.
 * The name clash in the clock stage is fixed in the flow (commit 3e38507),
   but no level was rebuilt with the fix, so both layouts of this pass fail
   the netlist checks.

@@ -135,7 +135,7 @@ abstract SRAM models and is an estimate.
    * - `second partition pass <partition-second-pass.rst>`_
      - mdu_port_ns
      - cccd78e with the fixes of 6da3bae
-     - global route; detailed route not finished at landing
+     - global route; detailed route stopped unfinished
      - not measured
      - not measured
      - not measured

@@ -103,7 +103,7 @@ the detailed route, final stage and GDS merge were run outside make, with
 make's environment on the database of the global route above, at 6 threads,
 at 01:40. Pin access took about 10 minutes. The router's first round had
 reached 30% with 45,186 violations after 32 minutes, and the run was still
-going at this landing, so the top has no routed database, GDS or sign-off
+going when this record was written, so the top has no routed database, GDS or sign-off
 run from this pass.
 
 Not run or not checked

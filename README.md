@@ -11,7 +11,7 @@ hardened port partitions (`mdu_port_ew` twice, `mdu_port_ns` twice) in a pinwhee
 `mdu_port_ns` (first pass) is SIGNOFF OPEN, and `mdu_port_ew` (second pass) now routes with no violation but is
 SIGNOFF FAIL, mainly because its netlist repeats names that the clock stage gave (fixed since, not rebuilt). The
 top is clocked and its global route is clean (4 overflowing gcells, against 21,523 before); its detailed route was
-running at this landing, so it has no GDS and no sign-off run yet. The table gives each target's latest measured
+still running when this was written, so it has no GDS and no sign-off run yet. The table gives each target's latest measured
 figure and the run that made it. Every figure that involves the SRAMs rests on their abstract models and is an
 estimate.
 
@@ -46,7 +46,7 @@ open items are:
 - The second-pass layouts repeat 43 names of the clock stage's gate drivers, so sign-off's netlist checks (gatesim,
   equiv, structure, crossings, power, rtl, ir) stop on `mdu_port_ew`. The clock stage is fixed in commit 3e38507;
   both partitions need a rebuild from the tree. `mdu_port_ns` of the second pass passed global route with 17
-  overflowing gcells and was still in detailed routing at this landing (runs/partition-second-pass.rst).
+  overflowing gcells and was still in detailed routing when its run stopped (runs/partition-second-pass.rst).
 - Setup: `mdu_port_ew` misses by 14.8 ps at SS and gives the top's crossbar inputs -2.9 ps against the 60 ps that
   the top needs; the top misses by 137.5 ps on link inputs of the `mdu_port_ew` copies, on that level's first-pass
   view.
