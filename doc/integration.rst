@@ -160,43 +160,31 @@ The repository holds the following.
 * The torus-wide route-function check and the link restart model, which
   both pass, and the four-state check of the outputs after reset.
 * Constraints for every level and mode, and the sign-off configurations.
-* The flow of both partitions through placement, and of ``mdu_port_ns``
-  through clock tree synthesis. Both partitions carry their eight scan
-  chains, and the scan shift simulation and the shift IR analysis pass on
-  both.
-* The top's synthesis, floorplan with every partition and SRAM placed, power
-  grid, placement and a global-route congestion map.
-* Scripts and make targets for the top's clock tree, routing and GDS merge
-  (``make cts-top``, ``route-top`` and ``final-top``). The clock tree
-  delivers ``clk`` to each partition early by its insertion delay and
-  brings each scan clock to the latency of ``clk``, but the stage does not
-  yet finish (legalization fails after hold repair), so the later stages
-  have not run on the top.
+* The flow of both partitions to GDS with their timing views at SS, TT and
+  FF. ``mdu_port_ns`` was routed clean in the first pass and ``mdu_port_ew``
+  in the second, and each has been through a whole ``signoff run``.
+* The top's flow from synthesis to GDS on the partitions' views. The clock
+  stage delivers ``clk`` to each partition early by its insertion delay and
+  brings each scan clock to the latency of ``clk``. The clocked top's global
+  route leaves 4 overflowing gcells.
+* The scan shift simulation through all 40 chains, the shift IR analysis,
+  flat timing across the levels and the target checks, with ``make
+  signoff`` around them.
 
 Not yet delivered
 -----------------
 
-* No level is routed, so no routed database, GDS, SPEF or IR map of the
-  all-port workload exists. The flow's route and final stages exist for the
-  partitions, and the final stage writes GDS, a netlist and an abstract LEF,
-  but the Liberty views and the make target that gathers the hand-off views
-  are still to be written.
-* The top's global route on the placed design is clear in the centre with
-  a tenth of each layer held back and the routing grid aligned to the
-  partition edges, and 25 overflow remain over ``u_port_xm``. The top has
-  not yet been routed in detail.
-* The top's own clock tree spreads its registers' arrivals over several
-  hundred picoseconds, and paths between top ports and a partition's scan
-  clock miss hold in capture and shift by up to 450 ps, because their port
-  budgets count from an ideal clock.
-* The top's scan chains are not stitched, so its scan shift simulation and
-  the shift IR analysis of the whole block wait for them.
-* Capture-mode timing and hold in capture and shift have not been run. After
-  clock tree synthesis, with estimated parasitics, the crossbar inputs of
-  ``mdu_port_ns`` miss setup by 9.2 ps in func, well short of the 60 ps kept
-  for capture.
-* No level has been through sign-off, and the chain definitions and IR maps
-  for hand-off follow from the routed databases.
+* The top has not been routed in detail, so it has no GDS and no sign-off
+  run. Its clock stage leaves hold 125 ps short at the repair's buffer cap,
+  mostly at the local input's SRAM write-data registers, whose clock gate
+  makes them late against the port budget, and the top holds 43,652 cells
+  against a ceiling of 38,000.
+* The partitions' layouts of the second pass repeat names of the clock
+  stage, which stops sign-off's netlist checks. The stage is fixed, and both
+  levels need a rebuild from the clock tree.
+* Port skew at the partitions' port registers (55.8 to 80.8 ps against
+  44.4 ps), the static IR of the all-port workload, the top's shift IR and
+  flat timing are open.
 * The testbench has no directed case yet for our own ``enable`` cleared in
   the middle of a unicast packet.
 * Every size, timing and power figure so far rests on the abstract SRAM
