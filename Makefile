@@ -115,7 +115,10 @@ build/%/5_route.odb: build/%/stamps/5_route
 # ECO on the routed database
 # ECO_PARASITICS may name a folder of sign-off's SPEF of this layout (SS.spef
 # and FF.spef), which the repair then reads in place of its own extraction.
-# The final stage does not take its result yet.
+# With ECO=1 the final stage takes the ECO's database in place of the
+# routed one. The ECO's detailed route has not yet finished on a partition,
+# so it is off unless asked for.
+ECO ?= 0
 ECO_PARASITICS ?=
 build/%/stamps/5_2_eco: build/%/5_route.odb FORCE
 	$(call stamp,flow/eco.tcl $(COMMON_TCL) $(FLOW_SDC) build/$*/5_route.odb $(wildcard $(ECO_PARASITICS)/*.spef),$(TOOL_VERSIONS))
@@ -124,11 +127,12 @@ build/%/5_2_eco.odb: build/%/stamps/5_2_eco
 	$(call run_stage,5_2_eco,ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD_RUN) flow/eco.tcl,$(FLOW_SDC))
 
 # Final database, netlist and GDS
-build/%/stamps/6_final: build/%/5_route.odb FORCE
-	$(call stamp,flow/final.tcl flow/gds.py $(COMMON_TCL) build/$*/5_route.odb,$(TOOL_VERSIONS))
+FINAL_SOURCE := $(if $(filter 0,$(ECO)),5_route,5_2_eco)
+build/%/stamps/6_final: build/%/$(FINAL_SOURCE).odb FORCE
+	$(call stamp,flow/final.tcl flow/gds.py $(COMMON_TCL) build/$*/$(FINAL_SOURCE).odb,$(FINAL_SOURCE) $(TOOL_VERSIONS))
 
 build/%/6_final.odb: build/%/stamps/6_final
-	$(call run_stage,6_final,$(OPENROAD_RUN) flow/final.tcl)
+	$(call run_stage,6_final,$(OPENROAD_RUN) flow/final.tcl,,build/$*/$(FINAL_SOURCE).odb)
 	@LEVEL=$* DEF=build/$*/6_final.def GDS=build/$*/6_final.gds $(KLAYOUT) -b -r flow/gds.py > build/$*/logs/6_gds.log 2>&1 \
 	  || { tail -5 build/$*/logs/6_gds.log; echo "FAIL: $* GDS merge, log in build/$*/logs/6_gds.log"; exit 1; }
 

@@ -4,6 +4,18 @@ load_design $out/5_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 
+# Nets named like a cell
+# Databases routed before the clock stage named its gate drivers' nets apart
+# hold nets that share a cell's name, which no netlist reader accepts. Such a
+# net takes the suffix _clock, as the clock stage now gives it.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_clock"
+    puts "ECO: net $name renamed ${name}_clock"
+  }
+}
+
 # Parasitics
 # Sign-off's own SPEF of this layout is read when ECO_PARASITICS names the
 # folder that holds it (one file a corner, SS.spef and FF.spef). Otherwise the layout
@@ -70,10 +82,137 @@ remove_fillers
 set before [footprints]
 global_route -start_incremental
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+proc late_arrival {iterm} {
+  set inst [string map {\\ {}} [[$iterm getInst] getName]]
+  return [get_property [get_pins $inst/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+proc worst_slack {iterms} {
+  set worst 1e9
+  foreach iterm $iterms {
+    set inst [string map {\\ {}} [[$iterm getInst] getName]]
+    set slack [get_property [get_pins $inst/[[$iterm getMTerm] getName]] slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Gate drivers far from their tree buffer
+# The clock stage puts each run of gate drivers on a copy of its leaf
+# buffers' parent, fed from the parent's input. Where one tree buffer feeds
+# several such copies across the partition, the wire to the far ones adds up
+# to 50 ps at SS, and the registers behind those
+# gates arrive late against the mean, which fails port skew. Every gate
+# driver whose clock comes more than 25 ps after its tree buffer's output
+# therefore moves to a copy of that buffer, fed from the buffer's input and
+# placed amid the moved drivers, one copy for each run.
+set wire_limit 25
+set runs [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*)_gates[0-9]+$} [$inst getName] -> parent_name] || [$inst findITerm A] eq "NULL"} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set source [driver_of [$input getNet]]
+  if {$source eq "" || [[$source getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  set wire [expr {[late_arrival $input] - [late_arrival $source]}]
+  if {$wire > $wire_limit} {
+    dict lappend runs $parent_name $input
+    puts [format "ECO: gate driver %s clocked %.1f ps after %s" [$inst getName] $wire [[$source getInst] getName]]
+  }
+}
+dict for {parent_name inputs} $runs {
+  set source [[driver_of [[lindex $inputs 0] getNet]] getInst]
+  set trunk [odb::dbInst_create $block [$source getMaster] "${parent_name}_trunk"]
+  set net [odb::dbNet_create $block "${parent_name}_trunk_clock"]
+  $net setSigType CLOCK
+  [$trunk findITerm A] connect [[$source findITerm A] getNet]
+  [$trunk findITerm Y] connect $net
+  foreach input $inputs {
+    $input disconnect
+    $input connect $net
+  }
+  $trunk setLocation {*}[centre_of $inputs]
+  $trunk setPlacementStatus PLACED
+}
+puts "ECO: [dict size $runs] runs of gate drivers on trunk buffers of their own"
+
+# SRAM clocks one level up
+# An SRAM whose read paths miss setup takes its clock from the input of the
+# tree buffer that feeds its clock driver, which brings its edge forward by
+# that buffer's delay, about 40 ps. It is done only where the paths into the
+# SRAM keep 10 ps beyond that, and the read data leaves 240 ps after the
+# edge, so hold after the SRAM is not at risk.
+set skew_margin 10
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clocks {}
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clocks $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    } else {
+      lappend inputs $iterm
+    }
+  }
+  set drivers [lsort -unique [lmap iterm $clocks {[[driver_of [$iterm getNet]] getInst] getName}]]
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set driver [$block findInst [lindex $drivers 0]]
+  set upstream [driver_of [[$driver findITerm A] getNet]]
+  if {$upstream eq "" || [[$upstream getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  set read_slack [worst_slack $outputs]
+  set write_slack [worst_slack $inputs]
+  set gain [expr {[late_arrival $upstream] - [late_arrival [[$upstream getInst] findITerm A]]}]
+  if {$read_slack < 0 && $write_slack - $gain > $skew_margin} {
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect [[[$upstream getInst] findITerm A] getNet]
+    puts [format "ECO: %s clocked %.1f ps earlier, read slack %.1f ps, write slack %.1f ps" \
+      [$inst getName] $gain $read_slack $write_slack]
+  }
+}
+
 # Port buffers
-# A port must meet a lone buffer or inverter, so each one that meets more
-# than one cell, or any other cell, gets a BUFx4 of its own beside its pin.
-# Clock ports keep the test clock mux as their only load.
+# Every load of an input port and the driver of an output port must be a
+# buffer or an inverter. An input's other loads move behind a BUFx4 beside
+# its pin, and the buffers and inverters stay on the pin, so the grant's
+# wide inverters keep their arrival. An output driven by anything else gets
+# a BUFx4 between driver and pin. Clock ports keep the test clock mux as
+# their only load.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -88,15 +227,21 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
     continue
   }
-  set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-  if {![llength $cells] || ([llength $cells] == 1 && [regexp {^(BUF|INV)} [lindex $cells 0]])} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set logic {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] != $input && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend logic $iterm
+    }
+  }
+  if {![llength $logic]} {
     continue
   }
   set name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
   set inner [odb::dbNet_create $block "port_net_$name"]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
+  if {$input} {
+    foreach iterm $logic {
       $iterm disconnect
       $iterm connect $inner
     }
@@ -161,6 +306,24 @@ foreach name [dict keys $reroute] {
 puts "ECO: [dict size $reroute] nets to route again"
 global_route -end_incremental -congestion_report_file $out/reports/5_2_eco_congestion.rpt
 
+# Guides of the untouched nets
+# The routed database keeps the global route's guides of every net, and the
+# detailed router assigns tracks to each net that has guides, over its own
+# wires (270,000 wires on mdu_port_ew). Only the nets to route again keep
+# their guides, which cut that to 21,000. Note that on mdu_port_ew the
+# router's first pass still reports over 500,000 violations either way (a
+# run without this step crashed after that pass), and that a net unrouted by
+# the retry below has no guides left.
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $reroute [$net getName]] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "ECO: guides of $cleared routed nets cleared"
+global_connect
+
 # Detailed route and fill, as in the route stage
 # New and resized cells can leave a neighbour's pin without an access point,
 # and the router then stops with DRT-1231 on a net that the ECO never
@@ -199,5 +362,13 @@ foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
 filler_placement $fillers
 global_connect
 check_placement
+
+# Timing on the new wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_2_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/5_2_eco.spef
+}
+figures "after the ECO"
 
 write_db $out/5_2_eco.odb

@@ -1,6 +1,6 @@
 # Final database, netlist and DEF of a routed partition
 source [file dirname [info script]]/load.tcl
-load_design $out/5_route.odb
+load_design $::env(CHECKPOINT)
 
 write_db $out/6_final.odb
 write_def $out/6_final.def

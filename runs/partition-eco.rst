@@ -82,7 +82,63 @@ estimates for the changed nets. Destroying every signal wire and keeping the
 guides, the other known cure for DRT-1231, has not been tried.
 ``mdu_port_ew`` had no routed database in time.
 
-.. _partition-clock-tree.rst: partition-clock-tree.rst
+Second-pass mdu_port_ew
+-----------------------
 
-The final stage still reads ``5_route.odb``. It will take ``5_2_eco.odb``
-once a round has routed clean and passed sign-off.
+The second-pass ``mdu_port_ew`` routed clean but missed sign-off on port
+skew (55.8 ps at SS against 44.4), setup (-14.8 ps in func, -17.7 ps in
+capture), slew (43 pins at SS) and 16 unbuffered ports. On the database with
+the flow's own extraction, which gives the same 43 slew misses and the same
+worst slew (0.5545 ns) as sign-off, we found these causes:
+
+* Port skew. The clock stage feeds every run of gate drivers from the
+  leaf buffers' parent. ``clkbuf_3_2_0_u_port.port_clk`` ends up driving 12
+  BUFx12 across 35 by 40 um, and its far loads see 33 to 52 ps of wire. The
+  registers behind those gates (``gen_head[0..2]`` payloads and some
+  ``gen_slice`` write data) reach 343 to 362 ps at SS, late derate, against
+  a mean of 266 ps.
+* Setup in func. The class-table SRAM is clocked at 295 ps, about 30 ps after
+  the mean, because its BUFx12 driver hangs below a level-4 buffer. Its read
+  path to ``xb_req_outs`` misses by 14.8 ps, while the paths into it keep
+  68.7 ps.
+* Setup in capture. ``xb_in_valid`` meets 38 clock-gate enables and an AND2
+  directly (43 fF, 0.26 ns at the enables), and the gates' clocks come
+  early, at the leaf level.
+* Slew. The worst pins hang on flop outputs with long nets
+  (``gen_slice[4].u_ram.write_data[35]``, 38 fF) and on repair clones.
+* Ports. The 16 are inputs that meet logic other than a buffer or inverter
+  (``rst_n``, ``rx_valid``, ``tx_credit_*``, ``xb_grant_vc*``,
+  ``xb_in_valid``) and the ``scan_out`` pins, which a flop drives.
+
+The stage gained three steps ahead of the repair. A gate driver whose clock
+comes more than 25 ps after its tree buffer's output moves to a copy of that
+buffer (``<parent>_trunk``) placed amid its run. An SRAM whose read paths
+miss setup takes its clock one tree level higher where its write paths have
+room. Ports are buffered by the rule above rather than by count. Nets that
+share a cell's name are renamed as the fixed clock stage names them.
+
+On the database the trunk step moved 8 gate drivers onto 2 trunks, and the
+SRAM step clocked the class table 39.1 ps earlier. The gate drivers' input
+now arrives within 2 ps of their trunk's output, against 33 to 52 ps of wire
+before. ``payload_q[158]`` went from +31.5 ps to -14.7 ps against the mean
+at FF, but note that the first figure is on the extracted layout and the
+second on placement estimates of every net, so it is no sign-off figure.
+In the resizer's own view the repair then buffered 17 ports, mended 10 slew
+nets and 80 setup endpoints, and inserted 530 hold buffers for 226
+endpoints, the worst at SRAM write-data pins fed by registers behind the
+moved gates. 1,018 nets had to be routed again.
+
+The detailed route did not finish. With the guides of every net kept, the
+router assigned tracks to all 270,000 wires, reported 1,331,886 violations
+after its first pass and crashed (``Error2: bp.y() >= ep.y()`` on
+zero-length segments). With only the changed nets' guides, track assignment
+fell to 21,000 wires, but the first pass again reported 534,126 violations
+at 30% and was stopped. On the same database with the fill removed, every
+other net's guides cleared and one net (``scan_out[0]``) unrouted, the
+first pass read 16 violations at 30%, with and without the net renaming, so
+the violations come from the ECO's new and resized cells or its clock edits,
+which we have not narrowed down. No ``5_2_eco.odb`` exists and sign-off has
+not judged the stage. The final stage takes the ECO's database only with
+``ECO=1``.
+
+.. _partition-clock-tree.rst: partition-clock-tree.rst
