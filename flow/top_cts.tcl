@@ -54,6 +54,125 @@ if {[llength $sram_clocks] != 33} {
   exit 1
 }
 
+# Clock gate clones
+# Each of the top's five clock gates (the local input's, its head registers'
+# and the deposit output's) drives some 520 registers through a subtree of
+# its own. The builder hung the gates on the partitions' macro tree and did
+# not balance their subtrees against the register tree: the gated registers
+# were clocked up to 58 ps after the mean register at SS, so every input
+# that feeds them, loc_inj_flit above all, missed hold and took over 4,000
+# hold buffers. As in the partitions, each gate is split here into ICGx4
+# clones of at most 14 sinks, which drive their registers without a buffer.
+# A gate's sinks are cut into columns across x and each column into runs
+# along y, so every clone drives a compact patch. The clones share the
+# enable and test enable. During the tree each clone is stood in for by a
+# register at its place, so that the builder gives it a leaf like any
+# register, and afterwards the clone joins the tree one level above that
+# leaf (below).
+set sinks_per_gate 14
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+unset_dont_use [get_lib_cells ICG*]
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates] != 5} {
+  puts "FAIL: expected the top's five clock gates, found [llength $gates]"
+  exit 1
+}
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lassign [centre_of [list $iterm]] x y
+      lappend sinks [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  $gate swapMaster $gate_master
+  set clones [expr {int(ceil([llength $sinks] / double($sinks_per_gate)))}]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set columns [expr {max(1, min($clones, int(round(sqrt($clones * double($width) / $height)))))}]
+  set sinks [lsort -integer -index 1 $sinks]
+  set column_size [expr {int(ceil([llength $sinks] / double($columns)))}]
+  set groups {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set members [lsort -integer -index 2 [lrange $sinks [expr {$column * $column_size}] [expr {($column + 1) * $column_size - 1}]]]
+    set runs [expr {int(ceil([llength $members] / double($sinks_per_gate)))}]
+    if {!$runs} {
+      continue
+    }
+    set run_size [expr {int(ceil([llength $members] / double($runs)))}]
+    for {set run 0} {$run < $runs} {incr run} {
+      lappend groups [lmap sink [lrange $members [expr {$run * $run_size}] [expr {($run + 1) * $run_size - 1}]] {lindex $sink 0}]
+    }
+  }
+  set clone 0
+  foreach group $groups {
+    if {![llength $group]} {
+      continue
+    }
+    if {$clone == 0} {
+      set driver $gate
+    } else {
+      set driver [odb::dbInst_create $block $gate_master "[$gate getName]_clone$clone"]
+      foreach pin {CLK ENA SE} {
+        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_clone$clone"]
+      $net setSigType CLOCK
+      [$driver findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $driver setLocation {*}[centre_of $group]
+    $driver setPlacementStatus PLACED
+    incr clone
+  }
+  puts "clock gate [$gate getName]: $clone clones for [llength $sinks] sinks in $columns columns"
+}
+set stand_in_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
+set stand_ins {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set stand_in [odb::dbInst_create $block $stand_in_master "[$inst getName]_stand_in"]
+  [$stand_in findITerm CLK] connect [$clock_pin getNet]
+  $clock_pin disconnect
+  $stand_in setLocation {*}[$inst getLocation]
+  $stand_in setPlacementStatus PLACED
+  lappend stand_ins [list $inst $stand_in]
+}
+detailed_placement
+
+# Enable and test enable nets
+# Cloning spreads each enable and scan_en over the gate's registers after
+# placement has repaired them, so they are buffered again here.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Tree
 # Every clock of the flow SDC gets its tree in one run. The partitions' clock
 # pins are macro sinks whose insertion delay the builder reads from their
@@ -160,6 +279,37 @@ foreach entry $sram_clocks {
   dict set sram_drivers [$inst getName] $net_name $net
 }
 puts "SRAM clock pins joined to the register tree: [llength $sram_clocks]"
+
+# Clock gate clones onto the register tree
+# A clone on its stand-in's leaf would add its own delay, about 40 ps at SS,
+# to its registers' latency. Each clone therefore joins the input of the
+# leaf buffer that drove its stand-in, which puts its registers level with
+# the ungated ones. A leaf buffer left without a load goes.
+set raised 0
+set removed 0
+foreach entry $stand_ins {
+  lassign $entry gate stand_in
+  set leaf [[$stand_in findITerm CLK] getNet]
+  set leaf_driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  odb::dbInst_destroy $stand_in
+  if {$leaf_driver ne "" && [is_buffer $leaf_driver]} {
+    [$gate findITerm CLK] connect [[$leaf_driver findITerm A] getNet]
+    incr raised
+    if {[llength [$leaf getITerms]] == 1} {
+      odb::dbInst_destroy $leaf_driver
+      odb::dbNet_destroy $leaf
+      incr removed
+    }
+  } else {
+    [$gate findITerm CLK] connect $leaf
+  }
+}
+puts "clock gate clones on the register tree: [llength $stand_ins], $raised a level above their leaf, $removed idle leaf buffers removed"
 detailed_placement
 
 # Constraints on the built tree

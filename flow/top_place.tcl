@@ -47,6 +47,16 @@ global_placement -timing_driven -routability_driven -density $place_density
 source [file join [file dirname [info script]] .. scripts scan_stitch.tcl]
 check_coverage {}
 
+# Tie cells
+# Synthesis leaves one tie cell for each constant. The high one held 1,029
+# pins across the die (the deposit SRAMs' write masks and the partitions'
+# port numbers), which the detailed router handles badly. Each load gets a
+# tie cell of its own beside it.
+foreach {tie pin} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
+  set library [get_name [get_property [lindex [get_lib_cells */$tie] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$tie/$pin
+}
+
 # Electrical and timing repair
 # SLVT is released for timing repair alone, which swaps it in only on
 # failing paths.
