@@ -67,8 +67,7 @@ if {[llength $sram_clocks] != 33} {
 # along y, so every clone drives a compact patch. The clones share the
 # enable and test enable. During the tree each clone is stood in for by a
 # register at its place, so that the builder gives it a leaf like any
-# register, and afterwards the clone joins the tree one level above that
-# leaf (below).
+# register, and afterwards the clone takes that leaf (below).
 set sinks_per_gate 14
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 unset_dont_use [get_lib_cells ICG*]
@@ -281,35 +280,16 @@ foreach entry $sram_clocks {
 puts "SRAM clock pins joined to the register tree: [llength $sram_clocks]"
 
 # Clock gate clones onto the register tree
-# A clone on its stand-in's leaf would add its own delay, about 40 ps at SS,
-# to its registers' latency. Each clone therefore joins the input of the
-# leaf buffer that drove its stand-in, which puts its registers level with
-# the ungated ones. A leaf buffer left without a load goes.
-set raised 0
-set removed 0
+# Each clone takes its stand-in's place on the leaf that the builder gave
+# it, and so runs one gate delay behind the ungated registers. Moving it a
+# level up loaded the builder's long upper nets with up to 56 clones.
 foreach entry $stand_ins {
   lassign $entry gate stand_in
   set leaf [[$stand_in findITerm CLK] getNet]
-  set leaf_driver ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_driver [$iterm getInst]
-    }
-  }
   odb::dbInst_destroy $stand_in
-  if {$leaf_driver ne "" && [is_buffer $leaf_driver]} {
-    [$gate findITerm CLK] connect [[$leaf_driver findITerm A] getNet]
-    incr raised
-    if {[llength [$leaf getITerms]] == 1} {
-      odb::dbInst_destroy $leaf_driver
-      odb::dbNet_destroy $leaf
-      incr removed
-    }
-  } else {
-    [$gate findITerm CLK] connect $leaf
-  }
+  [$gate findITerm CLK] connect $leaf
 }
-puts "clock gate clones on the register tree: [llength $stand_ins], $raised a level above their leaf, $removed idle leaf buffers removed"
+puts "clock gate clones on the register tree: [llength $stand_ins], each on its stand-in's leaf"
 detailed_placement
 
 # Constraints on the built tree

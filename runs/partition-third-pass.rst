@@ -63,4 +63,7 @@ buffer, the class-table SRAM's clock driver one level too low, clock-gate
 enables and flop outputs with long unbuffered nets, and 16 ports that meet
 logic directly. The ECO stage that mends them does not yet route.
 
+.. image:: pictures/mdu_port_ns_third_final.png
+   :alt: mdu_port_ns routed, third pass
+
 .. _partition-eco.rst: partition-eco.rst

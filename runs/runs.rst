@@ -11,8 +11,9 @@ and global route in `top-route.rst`_, the partitions' new clock stage, SRAM
 grid and ECO stage in `partition-clock-tree.rst`_, `partition-sram-grid.rst`_
 and `partition-eco.rst`_, the first pass of every level to GDS and
 sign-off in `first-pass.rst`_, the second pass of the partitions in
-`partition-second-pass.rst`_ and the clocked top's global route in
-`top-second-pass.rst`_. Slack is at SS with 5% OCV
+`partition-second-pass.rst`_, the clocked top's global route in
+`top-second-pass.rst`_, and the third pass of the partitions and the top in
+`partition-third-pass.rst`_ and `top-third-pass.rst`_. Slack is at SS with 5% OCV
 derates and the setup uncertainty of 26.7 ps; before the clock tree the clocks
 are ideal and the wires estimated, so those figures are not sign-off figures.
 Area is the standard-cell area without taps. Every figure rests on the
@@ -154,6 +155,39 @@ abstract SRAM models and is an estimate.
      - not finished
      - 43,652
      - not measured
+   * - `third partition pass <partition-third-pass.rst>`_
+     - mdu_port_ew
+     - 3e38507 (from the clock stage)
+     - GDS with no router violation, full sign-off
+     - -14.8 (sign-off)
+     - -127.1 (sign-off)
+     - +5.4 (sign-off)
+     - 0
+     - 0 (router; sign-off's routing, DRC and LVS find nothing)
+     - 30,582
+     - 3,955
+   * - `third partition pass <partition-third-pass.rst>`_
+     - mdu_port_ns
+     - 3e38507 (from the clock stage)
+     - GDS with no router violation, full sign-off
+     - -65.2 (sign-off), outputs -83.7
+     - -1,332 (sign-off)
+     - met (sign-off)
+     - 20 first, 17 final
+     - 0 (router; sign-off's routing, DRC and LVS find nothing)
+     - 30,106
+     - 3,910
+   * - `top third pass <top-third-pass.rst>`_
+     - tonalite_mdu
+     - a7b5a47
+     - global route without repair; detailed route stopped in its first round
+     - -187.8 after the tree's setup repair
+     - not measured
+     - -108.9 at the repair's buffer cap
+     - 2 clocked
+     - 81,278 at 60% of the first round
+     - 44,479
+     - not measured
 
 .. _bench-credit-timing.rst: bench-credit-timing.rst
 .. _top-partition-views.rst: top-partition-views.rst
@@ -167,3 +201,5 @@ abstract SRAM models and is an estimate.
 .. _first-pass.rst: first-pass.rst
 .. _partition-second-pass.rst: partition-second-pass.rst
 .. _top-second-pass.rst: top-second-pass.rst
+.. _partition-third-pass.rst: partition-third-pass.rst
+.. _top-third-pass.rst: top-third-pass.rst

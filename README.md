@@ -7,32 +7,32 @@ hardened port partitions (`mdu_port_ew` twice, `mdu_port_ns` twice) in a pinwhee
 
 ![Top level after placement: four partitions in a pinwheel around the centre, which holds the top's logic and its 17 SRAMs](runs/pictures/tonalite_mdu_place.png)
 
-**The design is not signed off.** Both partitions have been taken to GDS and through the whole `signoff run`:
-`mdu_port_ns` (first pass) is SIGNOFF OPEN, and `mdu_port_ew` (second pass) now routes with no violation but is
-SIGNOFF FAIL, mainly because its netlist repeats names that the clock stage gave (fixed since, not rebuilt). The
-top is clocked and its global route is clean (4 overflowing gcells, against 21,523 before); its detailed route was
-still running when this was written, so it has no GDS and no sign-off run yet. The table gives each target's latest measured
-figure and the run that made it. Every figure that involves the SRAMs rests on their abstract models and is an
-estimate.
+**The design is not signed off.** Both partitions were rebuilt from the clock tree (third pass), route with no
+violation and ran through the whole `signoff run`. Their netlist checks now run and pass, apart from the
+netlist-to-RTL comparison. Both levels are SIGNOFF FAIL only on pending rows that this pass made stale, so they stand
+open on slack, slew, IR, the rtl comparison and the record, and `mdu_port_ew` also on port skew. The top is
+clocked and globally routed (2 overflowing gcells), but its detailed route did not finish, so it has no GDS and no
+sign-off run. The table gives each target's latest measured figure and the run that made it. Every figure that
+involves the SRAMs rests on their abstract models and is an estimate.
 
 ## Targets and measured results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ns` routed (first pass): -2.3 ps on 1 of 9,679 endpoints; `mdu_port_ew` routed clean (second pass): -14.8 ps on 24 of 9,808 (class-table SRAM to `xb_req_outs`); top after its clock stage: -137.5 ps on 66 link inputs of the `mdu_port_ew` copies, set by that level's first-pass view | sign-off of `mdu_port_ns` (da8823e, runs/first-pass.rst) and of `mdu_port_ew` (flow of 6da3bae, runs/partition-second-pass.rst); top clock stage (4e5d961, runs/top-second-pass.rst) | open at every level |
-| hold at FF, every mode | 8 ps uncertainty | `mdu_port_ns` routed: +1.8 ps at FF in func, capture and shift; `mdu_port_ew` second pass: met at every corner, +3.7 ps at FF; top clock stage: -125 ps left at its cap of 4,436 hold buffers | sign-off of `mdu_port_ns` (da8823e) and `mdu_port_ew` (flow of 6da3bae); top clock stage (4e5d961) | met in both partitions; open at the top |
-| fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | `mdu_port_ns`: capture setup +13.6 ps at SS; `mdu_port_ew` second pass: capture and shift setup -17.7 ps at a cloned clock gate's enable; top: each scan clock padded to `clk`'s arrival at its partition within 11 ps, and every pin in test timed from `scan_clk_top` | sign-off of both partitions; top clock stage (4e5d961, runs/top-second-pass.rst) | open |
+| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew`: -14.8 ps on 25 of 9,808 endpoints (class-table SRAM to `xb_req_outs`); `mdu_port_ns`: -65.2 ps on 98 (class-table SRAM) and -83.7 ps on 8 outputs (`xb_out_flit[245]`); top after its clock stage: -187.8 ps on 166 link inputs of the `mdu_port_ew` copies, on that level's first-pass view | sign-off of both partitions, third pass (flow of 3e38507, runs/partition-third-pass.rst); top clock stage (a7b5a47, runs/top-third-pass.rst) | open at every level |
+| hold at FF, every mode | 8 ps uncertainty | `mdu_port_ew`: met at every corner, +5.4 ps at worst; `mdu_port_ns`: met; top clock stage: -108.9 ps left at its cap of 4,509 hold buffers | sign-off of both partitions, third pass; top clock stage (a7b5a47) | met in both partitions; open at the top |
+| fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | capture and shift setup at SS: `mdu_port_ew` -20.4 ps (`xb_in_valid` to a gate clone's enable), `mdu_port_ns` -19.9 ps (`xb_grant_valid`) and -95.8 ps on outputs; top: each scan clock padded to `clk`'s arrival at its partition within 12 ps, and every pin in test timed from `scan_clk_top` | sign-off of both partitions, third pass; top clock stage (a7b5a47) | open |
 | throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check, commit da8823e | met in RTL simulation |
 | head latency | at most 10 cycles | 6 cycles, STAGE_DEPTH 1 | sign-off bench check, commit da8823e | met in RTL simulation |
-| cells per level | at most 38,000 | `mdu_port_ns` 28,891 (first pass) and `mdu_port_ew` 30,582 (second pass) routed; top 43,652 after its clock stage (the legalizer's count, 4,436 hold buffers among them) | runs/first-pass.rst; runs/partition-second-pass.rst; runs/top-second-pass.rst | met in the partitions; over the ceiling at the top |
-| whole design | about 95,000 instances | about 162,600 standard cells (`mdu_port_ns` 28,891 and `mdu_port_ew` 30,582 after routing, twice each, and the top's 43,652 after its clock stage; taps and fill aside); 119,100 at synthesis | runs/first-pass.rst, runs/partition-second-pass.rst, runs/top-second-pass.rst, runs/first-synthesis.rst | open: over 70% above the plan |
+| cells per level | at most 38,000 | `mdu_port_ew` 30,582 and `mdu_port_ns` 30,106 routed (third pass); top 44,479 after its clock stage (the legalizer's count, with 4,509 hold buffers and 1,035 tie cells) | runs/partition-third-pass.rst; runs/top-third-pass.rst | met in the partitions; over the ceiling at the top |
+| whole design | about 95,000 instances | about 165,900 standard cells (`mdu_port_ew` 30,582 and `mdu_port_ns` 30,106 after routing, twice each, and the top's 44,479 after its clock stage; taps and fill aside); 119,100 at synthesis | runs/partition-third-pass.rst, runs/top-third-pass.rst, runs/first-synthesis.rst | open: about 75% above the plan |
 | scan | 8 chains a level, at most 900 flops | 8 chains of at most 558 flops in each partition, 8 of at most 681 at the top; `make scan-shift` flushes all 40 chains of the whole block (23,283 flops) | runs/first-pass.rst | met on the placed top and `mdu_port_ew` with the routed `mdu_port_ns` |
-| Vt mix | SLVT at most 25% of cells | `mdu_port_ns` 5.3% (first pass) and `mdu_port_ew` 6.0% (second pass) routed; top 0.6% placed | runs/first-pass.rst; runs/partition-second-pass.rst | met |
+| Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 6.0% and `mdu_port_ns` 5.6% routed (third pass); top 0.6% placed | runs/partition-third-pass.rst | met |
 | partition utilization | 56% at floorplan | 56.4% (176.31 x 52.38 um, both levels) | `scripts/check_targets.tcl` | met |
-| top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; global route of the clocked top leaves 4 overflowing gcells (M6) |
-| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ns` 1.33% on each rail, `mdu_port_ew` 1.30% VDD and 1.29% VSS (first pass), each at its class-table SRAM; the second-pass `mdu_port_ew` with the grid pairs could not be judged (its netlist stops the power analysis) | sign-off of `mdu_port_ns` (da8823e) and `mdu_port_ew` (416f492) | open |
+| top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; global route of the clocked top leaves 2 overflowing gcells (M6, a7b5a47) |
+| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ns` 0.97% VDD, 0.98% VSS, at the class-table SRAM's clock driver; `mdu_port_ew` VDD within 0.8%, VSS 1.26% at an input SRAM's clock driver (third pass) | sign-off of both partitions, third pass | open |
 | static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.443% VDD, 0.595% VSS (placed), `mdu_port_ns` 0.767%, 0.768% (routed), top 52.9%, 48.3% (placed), all on the top's shift activity | `make shift-ir` (runs/top-shift-ir.rst) | open at the top: `u_port_ym`'s current enters the grid 41 um from the nearest M7 via |
-| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ns` (first pass) SIGNOFF OPEN: slack, clocks, electrical, IR and rtl open (gatesim fixed since); `mdu_port_ew` (second pass, routed clean) SIGNOFF FAIL: 12 checks pass, routing, DRC and LVS find nothing, the netlist checks stop on names that the clock stage shared (fixed in 3e38507, not rebuilt), slack, port skew (55.8 ps) and slew open; the top not yet through `signoff run` | runs/signoff/mdu_port_ns.txt, runs/signoff/mdu_port_ew-second.txt | open |
+| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` (third pass): 15 checks pass and 6 fail only on stale pending rows (since removed); open: rtl (26 registers), IR, slack, port skew (70.7 ps), slew and port buffers, record. `mdu_port_ns` (third pass): 22 pass, clocks fails only on a stale row (since removed); open: rtl, IR, slack, slew, record (no row then). The top not yet through `signoff run` | runs/signoff/mdu_port_ew-third.txt, runs/signoff/mdu_port_ns-third.txt | open |
 
 Function is checked by the ten runs of the top-level testbench, which pass at every level with 100% of lines and
 branches covered (sign-off's bench and coverage checks, commit da8823e). `signoff run --only mutants` catches 28/30
@@ -41,20 +41,20 @@ each partition change per-entry writes of the input unit that no flit reaches af
 unicast entry, and a store and a poisoned tail on one entry in one cycle), so no bench run can catch them. The main
 open items are:
 
-- The partitions' clock trees: port skew 80.8 ps in `mdu_port_ns` (first pass) and 55.8 ps in `mdu_port_ew` (second
-  pass, where clock slew now passes), against 44.4 ps.
-- The second-pass layouts repeat 43 names of the clock stage's gate drivers, so sign-off's netlist checks (gatesim,
-  equiv, structure, crossings, power, rtl, ir) stop on `mdu_port_ew`. The clock stage is fixed in commit 3e38507;
-  both partitions need a rebuild from the tree. `mdu_port_ns` of the second pass passed global route with 17
-  overflowing gcells and was still in detailed routing when its run stopped (runs/partition-second-pass.rst).
-- Setup: `mdu_port_ew` misses by 14.8 ps at SS and gives the top's crossbar inputs -2.9 ps against the 60 ps that
-  the top needs; the top misses by 137.5 ps on link inputs of the `mdu_port_ew` copies, on that level's first-pass
-  view.
-- The top: hold buffers on the link wires were legalized in the centre and overflowed its global route; those wires
-  are now kept out of hold repair, and every pin is timed from `scan_clk_top` in test. Hold repair on global-route
-  parasitics did not end in 40 minutes, so the routed top carries the clock stage's repair alone (-125 ps of hold
-  left at its buffer cap), and the top holds 43,652 cells against its ceiling of 38,000
-  (runs/top-second-pass.rst).
+- The partitions' clock trees and ports (runs/partition-eco.rst): gate drivers fed from far copies of their tree
+  buffer leave `mdu_port_ew`'s port skew at 70.7 ps against 44.4 ps, the class-table SRAM is clocked one level too
+  late in both levels (setup -14.8 and -65.2 ps), flop outputs and gate enables have long unbuffered nets (slew),
+  and 13 to 16 ports meet logic directly. The ECO stage that mends them does not yet route (over 500,000
+  violations in its router's first pass), so it is off by default.
+- The top's clock tree spreads its registers from 304 to 739 ps at SS, and its hold repair stops at the cap of
+  4,509 buffers with -108.9 ps left. Clones of the clock gates kept on their stand-ins' leaves brought that to
+  -25.2 ps in a clock stage from the same placement; the flow now takes them, but the top has not been routed
+  with them (runs/top-third-pass.rst).
+- The top's detailed route runs about as slowly as before the tie cells were split (81,278 violations at 60% of
+  its first round after 58 minutes) and was stopped in that round, so the top has no routed database, GDS or
+  sign-off run, and the top holds 44,479 cells against its ceiling of 38,000.
+- The rebuilt partitions' pins moved between passes (6 in `mdu_port_ew`, 158 in `mdu_port_ns`), so the top, built
+  on the first-pass LEFs, must be floorplanned again on the third-pass views before it can be signed off with them.
 - The top's shift IR (52.9%) and flat timing across the levels (-19.3 ps from the top to `u_port_ym`) fail.
 - An input whose multicast flits alternate classes at full rate can still fall behind its table lookups
   (design review R6).
@@ -88,7 +88,7 @@ for `make model` only.
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make partitions` | both partitions through placement |
 | `make final-ns`, `make final-ew` | one partition to GDS, with its timing views at SS, TT and FF |
-| `make eco-ns ECO_PARASITICS=DIR` | a repair round on the routed partition with sign-off's SPEF from DIR (not yet taken by the final stage) |
+| `make eco-ns ECO_PARASITICS=DIR` | a repair round on the routed partition with sign-off's SPEF from DIR; `ECO=1` makes the final stage take its database (its route does not finish yet) |
 | `make place-top`, `make final-top` | the top through placement or to GDS, on the partitions' views |
 | `make scan-shift`, `make shift-ir` | the scan chain flush and the scan-shift IR analysis of every level |
 | `make ir-maps` | maps of both IR cases in `runs/pictures/`, from sign-off's `ir` check and from `make shift-ir` |
