@@ -90,7 +90,7 @@ After the clock stage:
    * - cells after the clock stage
      - 43,652
      - 44,479
-     - not counted
+     - 44,479
 
 Clones on their stand-ins' leaves are the better of the two, and the flow
 now takes them. Neither removes the cause: the builder's own tree
