@@ -161,12 +161,13 @@ The repository holds the following.
   both pass, and the four-state check of the outputs after reset.
 * Constraints for every level and mode, and the sign-off configurations.
 * The flow of both partitions to GDS with their timing views at SS, TT and
-  FF. ``mdu_port_ns`` was routed clean in the first pass and ``mdu_port_ew``
-  in the second, and each has been through a whole ``signoff run``.
+  FF. Both route with no violation in the third pass, and each has been
+  through a whole ``signoff run`` with its netlist checks.
 * The top's flow from synthesis to GDS on the partitions' views. The clock
   stage delivers ``clk`` to each partition early by its insertion delay and
-  brings each scan clock to the latency of ``clk``. The clocked top's global
-  route leaves 4 overflowing gcells.
+  brings each scan clock to the latency of ``clk``. The top's clock gates are
+  cloned onto the register tree and its tie nets split. The clocked top's
+  global route leaves 2 overflowing gcells.
 * The scan shift simulation through all 40 chains, the shift IR analysis,
   flat timing across the levels and the target checks, with ``make
   signoff`` around them.
@@ -175,16 +176,15 @@ Not yet delivered
 -----------------
 
 * The top has not been routed in detail, so it has no GDS and no sign-off
-  run. Its clock stage leaves hold 125 ps short at the repair's buffer cap,
-  mostly at the local input's SRAM write-data registers, whose clock gate
-  makes them late against the port budget, and the top holds 43,652 cells
-  against a ceiling of 38,000.
-* The partitions' layouts of the second pass repeat names of the clock
-  stage, which stops sign-off's netlist checks. The stage is fixed, and both
-  levels need a rebuild from the clock tree.
-* Port skew at the partitions' port registers (55.8 to 80.8 ps against
-  44.4 ps), the static IR of the all-port workload, the top's shift IR and
-  flat timing are open.
+  run. Its detailed route was still in its first round after 75 minutes
+  (81,278 violations at 60%). Its clock tree spreads the registers from
+  304 to about 700 ps at SS, hold repair stops at its buffer cap, and the
+  top holds 44,479 cells against a ceiling of 38,000.
+* The partitions' pins moved between passes, so the top must be
+  floorplanned again on the third-pass views.
+* Setup at the partitions' class-table SRAM and outputs, port skew in
+  ``mdu_port_ew`` (70.7 ps against 44.4 ps), slew, the static IR of the
+  all-port workload, the top's shift IR and flat timing are open.
 * The testbench has no directed case yet for our own ``enable`` cleared in
   the middle of a unicast packet.
 * Every size, timing and power figure so far rests on the abstract SRAM
