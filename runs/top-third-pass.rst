@@ -93,7 +93,8 @@ After the clock stage:
      - 44,479
 
 Clones on their stand-ins' leaves are the better of the two, and the flow
-now takes them. Neither removes the cause: the builder's own tree
+now takes them. A global route of that clock stage alone, without repair
+and at 3 threads, left 7 overflowing gcells and 994,590 um of wire. Neither removes the cause: the builder's own tree
 spreads the ungated registers from about 304 ps to the mean of 585 ps, and
 the worst hold endpoint is now the scan input of a gated write-data
 register. The partitions' registers sit at 586
