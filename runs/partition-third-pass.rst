@@ -4,8 +4,10 @@ Third pass of the partitions
 Both partitions were rebuilt from their clock stage with the flow of commit
 3e38507, whose gate-driver copies and their nets have names of their own.
 ``make final-ew`` and ``make final-ns`` ran side by side at 4 threads each,
-and ``signoff run`` then ran in full on each routed level at ``-j 4``
-(runs/signoff/mdu_port_ew-third.txt, runs/signoff/mdu_port_ns-third.txt).
+and ``signoff run`` then ran in full on each routed level at ``-j 4``,
+once and again with ``--record`` after the pending rows were brought up to
+date (runs/signoff/mdu_port_ew-third.txt and mdu_port_ns-third.txt are the
+recorded runs).
 Both levels now route with no violation and have a GDS and views, and
 sign-off's netlist checks run on both. Every figure rests on the abstract
 SRAM models and is an estimate.
@@ -36,13 +38,13 @@ SRAM models and is an estimate.
      - -19.9 ps (``xb_grant_valid`` to a head payload register)
    * - hold, every corner
      - met, +5.4 ps at worst
-     - met
+     - met, +0.3 ps at worst
    * - static IR (ideal supplies)
      - VDD passes, VSS 1.26%
      - 0.97% VDD, 0.98% VSS
-   * - sign-off verdict
-     - SIGNOFF FAIL (stale pending rows), open: rtl, ir, slack, clocks, electrical, record
-     - SIGNOFF FAIL (stale pending rows), open: rtl, ir, slack, electrical, record
+   * - recorded sign-off run
+     - 21 checks pass; open: rtl, ir, slack, clocks, electrical
+     - 23 checks pass; open: rtl, ir, slack, electrical
 
 ``mdu_port_ew`` came out with the same cell count, utilization and flow
 slack as the second pass, whose layout was built from the same floorplan and

@@ -172,7 +172,7 @@ abstract SRAM models and is an estimate.
      - GDS with no router violation, full sign-off
      - -65.2 (sign-off), outputs -83.7
      - -1,332 (sign-off)
-     - met (sign-off)
+     - +0.3 (sign-off)
      - 20 first, 17 final
      - 0 (router; sign-off's routing, DRC and LVS find nothing)
      - 30,106

@@ -8,19 +8,19 @@ hardened port partitions (`mdu_port_ew` twice, `mdu_port_ns` twice) in a pinwhee
 ![Top level after placement: four partitions in a pinwheel around the centre, which holds the top's logic and its 17 SRAMs](runs/pictures/tonalite_mdu_place.png)
 
 **The design is not signed off.** Both partitions were rebuilt from the clock tree (third pass), route with no
-violation and ran through the whole `signoff run`. Their netlist checks now run and pass, apart from the
-netlist-to-RTL comparison. Both levels are SIGNOFF FAIL only on pending rows that this pass made stale, so they stand
-open on slack, slew, IR, the rtl comparison and the record, and `mdu_port_ew` also on port skew. The top is
-clocked and globally routed (2 overflowing gcells), but its detailed route did not finish, so it has no GDS and no
-sign-off run. The table gives each target's latest measured figure and the run that made it. Every figure that
-involves the SRAMs rests on their abstract models and is an estimate.
+violation and ran through the whole `signoff run` twice, the second time with `--record`. Their netlist checks now
+run and pass, apart from the netlist-to-RTL comparison. The recorded runs end SIGNOFF FAIL only on the record
+rows that they made stale (since removed), so both levels stand open on slack, slew, IR and the rtl comparison, and
+`mdu_port_ew` also on port skew. The top is clocked and globally routed (2 overflowing gcells), but its detailed
+route did not finish, so it has no GDS and no sign-off run. The table gives each target's latest measured figure and
+the run that made it. Every figure that involves the SRAMs rests on their abstract models and is an estimate.
 
 ## Targets and measured results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew`: -14.8 ps on 25 of 9,808 endpoints (class-table SRAM to `xb_req_outs`); `mdu_port_ns`: -65.2 ps on 98 (class-table SRAM) and -83.7 ps on 8 outputs (`xb_out_flit[245]`); top after its clock stage: -187.8 ps on 166 link inputs of the `mdu_port_ew` copies, on that level's first-pass view | sign-off of both partitions, third pass (flow of 3e38507, runs/partition-third-pass.rst); top clock stage (a7b5a47, runs/top-third-pass.rst) | open at every level |
-| hold at FF, every mode | 8 ps uncertainty | `mdu_port_ew`: met at every corner, +5.4 ps at worst; `mdu_port_ns`: met; top clock stage: -108.9 ps left at its cap of 4,509 hold buffers | sign-off of both partitions, third pass; top clock stage (a7b5a47) | met in both partitions; open at the top |
+| hold at FF, every mode | 8 ps uncertainty | `mdu_port_ew`: met at every corner, +5.4 ps at worst; `mdu_port_ns`: met, +0.3 ps at worst; top clock stage: -108.9 ps left at its cap of 4,509 hold buffers | sign-off of both partitions, third pass; top clock stage (a7b5a47) | met in both partitions; open at the top |
 | fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | capture and shift setup at SS: `mdu_port_ew` -20.4 ps (`xb_in_valid` to a gate clone's enable), `mdu_port_ns` -19.9 ps (`xb_grant_valid`) and -95.8 ps on outputs; top: each scan clock padded to `clk`'s arrival at its partition within 12 ps, and every pin in test timed from `scan_clk_top` | sign-off of both partitions, third pass; top clock stage (a7b5a47) | open |
 | throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check, commit da8823e | met in RTL simulation |
 | head latency | at most 10 cycles | 6 cycles, STAGE_DEPTH 1 | sign-off bench check, commit da8823e | met in RTL simulation |
@@ -32,7 +32,7 @@ involves the SRAMs rests on their abstract models and is an estimate.
 | top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; global route of the clocked top leaves 2 overflowing gcells (M6, a7b5a47) |
 | static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ns` 0.97% VDD, 0.98% VSS, at the class-table SRAM's clock driver; `mdu_port_ew` VDD within 0.8%, VSS 1.26% at an input SRAM's clock driver (third pass) | sign-off of both partitions, third pass | open |
 | static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.443% VDD, 0.595% VSS (placed), `mdu_port_ns` 0.767%, 0.768% (routed), top 52.9%, 48.3% (placed), all on the top's shift activity | `make shift-ir` (runs/top-shift-ir.rst) | open at the top: `u_port_ym`'s current enters the grid 41 um from the nearest M7 via |
-| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` (third pass): 15 checks pass and 6 fail only on stale pending rows (since removed); open: rtl (26 registers), IR, slack, port skew (70.7 ps), slew and port buffers, record. `mdu_port_ns` (third pass): 22 pass, clocks fails only on a stale row (since removed); open: rtl, IR, slack, slew, record (no row then). The top not yet through `signoff run` | runs/signoff/mdu_port_ew-third.txt, runs/signoff/mdu_port_ns-third.txt | open |
+| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` (third pass, recorded): 21 checks pass; open: rtl (26 registers), IR (VSS 1.26%), slack, port skew (70.7 ps), slew and port buffers. `mdu_port_ns` (third pass, recorded): 23 pass; open: rtl, IR (0.98%), slack, slew and port buffers. Each run's one failure is its own stale record row, since removed. The top not yet through `signoff run` | runs/signoff/mdu_port_ew-third.txt, runs/signoff/mdu_port_ns-third.txt, runs/signoff.csv | open |
 
 Function is checked by the ten runs of the top-level testbench, which pass at every level with 100% of lines and
 branches covered (sign-off's bench and coverage checks, commit da8823e). `signoff run --only mutants` catches 28/30
