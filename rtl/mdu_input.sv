@@ -771,7 +771,6 @@ module mdu_input
   logic [VC_COUNT-1:0]          credit_by_pop;
   logic [VC_COUNT-1:0]          credit_ready;
   logic [VC_COUNT-1:0]          credit_send;
-  logic [1:0]                   credit_last;
   logic [1:0]                   owed_gain [VC_COUNT];
   logic [VC_COUNT-1:0]          owed_loss;
 
@@ -791,9 +790,9 @@ module mdu_input
     end
     credit_send = '0;
     for (int i = VC_COUNT; i >= 1; i--) begin
-      if (credit_ready[(32'(credit_last) + i) % VC_COUNT]) begin
+      if (credit_ready[(32'(rx_credit_vc) + i) % VC_COUNT]) begin
         credit_send = '0;
-        credit_send[(32'(credit_last) + i) % VC_COUNT] = 1'b1;
+        credit_send[(32'(rx_credit_vc) + i) % VC_COUNT] = 1'b1;
       end
     end
     for (int v = 0; v < VC_COUNT; v++) begin
@@ -807,9 +806,10 @@ module mdu_input
       for (int v = 0; v < VC_COUNT; v++) begin
         owed[v] <= '0;
       end
-      credit_last <= 2'd2;
       rx_credit_valid <= 1'b0;
-      rx_credit_vc <= 2'd0;
+      // The VC of the last credit also sets the order of the next choice, so it starts on the last VC and VC 0
+      // comes first.
+      rx_credit_vc <= 2'(VC_COUNT - 1);
     end else begin
       for (int v = 0; v < VC_COUNT; v++) begin
         case ({owed_gain[v], owed_loss[v]})
@@ -825,7 +825,6 @@ module mdu_input
       for (int v = 0; v < VC_COUNT; v++) begin
         if (credit_send[v]) begin
           rx_credit_vc <= 2'(v);
-          credit_last <= 2'(v);
         end
       end
     end
