@@ -93,7 +93,7 @@ build/%/3_place.odb: build/%/stamps/3_place
 
 # Clock tree and repair on propagated clocks
 build/%/stamps/4_cts: build/%/3_place.odb FORCE
-	$(call stamp,flow/cts.tcl $(COMMON_TCL) $(FLOW_SDC) build/$*/3_place.odb,$(TOOL_VERSIONS))
+	$(call stamp,flow/cts.tcl flow/partition_edits.tcl $(COMMON_TCL) $(FLOW_SDC) build/$*/3_place.odb,$(TOOL_VERSIONS))
 
 build/%/4_cts.odb: build/%/stamps/4_cts
 	$(call run_stage,4_cts,$(OPENROAD_RUN) flow/cts.tcl,$(FLOW_SDC))
@@ -121,7 +121,7 @@ build/%/5_route.odb: build/%/stamps/5_route
 ECO ?= 0
 ECO_PARASITICS ?=
 build/%/stamps/5_2_eco: build/%/5_route.odb FORCE
-	$(call stamp,flow/eco.tcl $(COMMON_TCL) $(FLOW_SDC) build/$*/5_route.odb $(wildcard $(ECO_PARASITICS)/*.spef),$(TOOL_VERSIONS))
+	$(call stamp,flow/eco.tcl flow/partition_edits.tcl $(COMMON_TCL) $(FLOW_SDC) build/$*/5_route.odb $(wildcard $(ECO_PARASITICS)/*.spef),$(TOOL_VERSIONS))
 
 build/%/5_2_eco.odb: build/%/stamps/5_2_eco
 	$(call run_stage,5_2_eco,ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD_RUN) flow/eco.tcl,$(FLOW_SDC))

@@ -1,5 +1,6 @@
 # Clock tree, then setup and hold repair on propagated clocks
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/partition_edits.tcl
 load_design $out/3_place.odb
 read_constraints
 set block [ord::get_db_block]
@@ -23,24 +24,6 @@ proc along {iterm} {
 proc across {iterm} {
   set box [[$iterm getInst] getBBox]
   return [expr {$::long_axis eq "x" ? [$box yMin] : [$box xMin]}]
-}
-proc centre_of {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 set gates {}
@@ -221,6 +204,7 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_driver [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [lsort -unique [lmap iterm $sram_clocks {$iterm getInst}]] {
   set pins [lsearch -all -inline -exact -index 0 [lmap iterm $sram_clocks {list [$iterm getInst] $iterm}] $inst]
   set pins [lmap pin $pins {lindex $pin 1}]
@@ -243,7 +227,17 @@ foreach inst [lsort -unique [lmap iterm $sram_clocks {$iterm getInst}]] {
   foreach pin $pins {
     $pin connect $net
   }
-  $driver setLocation [$box xMin] [$box yMin]
+  # The driver stands a few microns out from the pin edge, clear of the
+  # SRAM's halo, where the rails have no strap vias and a BUFx12 at the
+  # pins read 1.26% of drop.
+  set macro_box [$inst getBBox]
+  set clearance [expr {round(3.0 * $dbu)}]
+  if {abs([$box xMin] - [$macro_box xMin]) < abs([$macro_box xMax] - [$box xMax])} {
+    set x [expr {[$macro_box xMin] - $clearance - [[$driver getMaster] getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $clearance}]
+  }
+  $driver setLocation $x [$box yMin]
   $driver setPlacementStatus PLACED
 }
 repair_clock_nets
@@ -257,6 +251,17 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 
+# Clock and port edits on the built tree
+# Far gate drivers get trunk buffers, SRAMs whose reads miss take their
+# clock a level up, and ports meet only buffers. The SDC is then read again,
+# since the registers' mean arrival moves with the edits.
+trunk_gate_drivers 25
+lift_sram_clocks 10
+buffer_ports_by_rule
+detailed_placement
+estimate_parasitics -placement
+read_constraints
+
 sta::redirect_file_begin $out/reports/4_cts_tree.txt
 report_clock_skew
 report_clock_latency
@@ -266,7 +271,10 @@ sta::redirect_file_end
 # Inner-edge budgets are 70 ps tighter during setup repair, as at placement.
 # Hold is repaired at both corners with scan_en and test_mode free, so shift
 # and capture hold paths are mended too.
+# Slew and capacitance are repaired with a margin, because the routed wires
+# of long flop outputs and enable nets came out heavier than their estimates.
 set boundary_margin 70
+repair_design -slew_margin 20 -cap_margin 20
 constrain_ports clk $boundary_margin -add_delay
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -repair_tns 100

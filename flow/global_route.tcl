@@ -39,6 +39,7 @@ read_constraints
 # 50 ps kinder than the extraction after detailed routing, so setup repair
 # here aims 40 ps above zero.
 set boundary_margin 70
+repair_design -slew_margin 20 -cap_margin 20
 constrain_ports clk $boundary_margin -add_delay
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin 40 -repair_tns 100
