@@ -65,9 +65,12 @@ if {[llength $sram_clocks] != 33} {
 # clones of at most 14 sinks, which drive their registers without a buffer.
 # A gate's sinks are cut into columns across x and each column into runs
 # along y, so every clone drives a compact patch. The clones share the
-# enable and test enable. During the tree each clone is stood in for by a
-# register at its place, so that the builder gives it a leaf like any
-# register, and afterwards the clone takes that leaf (below).
+# enable and test enable. Kept on the register tree's leaves, the clones put
+# their registers one gate delay behind the ungated ones (about 48 ps at SS
+# and 88 ps at FF on the local input's write data), which cost some 4,000
+# hold buffers on loc_inj_flit. So the clones are left off the register tree
+# and get a tree of their own from its root, which is then delayed until the
+# gated registers arrive with the ungated ones on average.
 set sinks_per_gate 14
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 unset_dont_use [get_lib_cells ICG*]
@@ -149,19 +152,14 @@ foreach gate $gates {
   }
   puts "clock gate [$gate getName]: $clone clones for [llength $sinks] sinks in $columns columns"
 }
-set stand_in_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
-set stand_ins {}
+set gate_clocks [dict create]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
-  set stand_in [odb::dbInst_create $block $stand_in_master "[$inst getName]_stand_in"]
-  [$stand_in findITerm CLK] connect [$clock_pin getNet]
+  dict lappend gate_clocks [[$clock_pin getNet] getName] $clock_pin
   $clock_pin disconnect
-  $stand_in setLocation {*}[$inst getLocation]
-  $stand_in setPlacementStatus PLACED
-  lappend stand_ins [list $inst $stand_in]
 }
 detailed_placement
 
@@ -279,17 +277,67 @@ foreach entry $sram_clocks {
 }
 puts "SRAM clock pins joined to the register tree: [llength $sram_clocks]"
 
-# Clock gate clones onto the register tree
-# Each clone takes its stand-in's place on the leaf that the builder gave
-# it, and so runs one gate delay behind the ungated registers. Moving it a
-# level up loaded the builder's long upper nets with up to 56 clones.
-foreach entry $stand_ins {
-  lassign $entry gate stand_in
-  set leaf [[$stand_in findITerm CLK] getNet]
-  odb::dbInst_destroy $stand_in
-  [$gate findITerm CLK] connect $leaf
+# Clock gate clones on a tree of their own
+# Each clock that the gates take gets a small tree of its own, fed from the
+# net that the gates sat on. The tree builder stops with CTS-0065 when it is
+# run a second time in a session, so this tree is built here: the clock pins
+# are cut into columns and runs of at most eight, each run gets a BUFx8 amid
+# its pins, and the buffers' inputs are grouped the same way until a single
+# BUFx12 root is left.
+proc group_pins {pins size} {
+  set points {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend points [list $pin $x $y]
+  }
+  set count [expr {int(ceil([llength $points] / double($size)))}]
+  set columns [expr {max(1, int(round(sqrt($count))))}]
+  set points [lsort -real -index 1 $points]
+  set column_size [expr {int(ceil([llength $points] / double($columns)))}]
+  set groups {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set members [lsort -real -index 2 [lrange $points [expr {$column * $column_size}] [expr {($column + 1) * $column_size - 1}]]]
+    for {set start 0} {$start < [llength $members]} {incr start $size} {
+      lappend groups [lmap point [lrange $members $start [expr {$start + $size - 1}]] {lindex $point 0}]
+    }
+  }
+  return $groups
 }
-puts "clock gate clones on the register tree: [llength $stand_ins], each on its stand-in's leaf"
+proc gate_tree_buffer {name master pins} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  $buffer setLocation {*}[centre_of $pins]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+set gate_roots {}
+set gate_tree_buffers 0
+dict for {net_name clock_pins} $gate_clocks {
+  set root_index [llength $gate_roots]
+  set level_pins $clock_pins
+  set depth 0
+  while {[llength $level_pins] > 1} {
+    set next {}
+    foreach group [group_pins $level_pins 8] {
+      set master [expr {[llength $level_pins] <= 8 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+      lappend next [gate_tree_buffer "gate_clock_${root_index}_${depth}_[llength $next]" $master $group]
+      incr gate_tree_buffers
+    }
+    set level_pins $next
+    incr depth
+  }
+  [lindex $level_pins 0] connect [$block findNet $net_name]
+  lappend gate_roots [[lindex $level_pins 0] getInst]
+  puts "gate clock tree on $net_name: [llength $clock_pins] clones, $depth levels"
+}
+puts "clock gate clones on trees of their own: $gate_tree_buffers buffers"
 detailed_placement
 
 # Constraints on the built tree
@@ -355,6 +403,52 @@ foreach {instance level side} {u_port_xp mdu_port_ew xp u_port_xm mdu_port_ew xm
   lappend padding [list $instance/scan_clk scan_clk_$side [expr {[clock_arrival $instance/clk clk] + $difference}]]
 }
 set mux_target [clock_arrival $router_mux/A1 clk]
+
+# Gated registers against ungated ones
+# Every eighth register of each kind is sampled. A gate root whose registers
+# come early is padded by the gap, and one whose registers come late is
+# reported.
+proc mean_register_arrival {gated clock} {
+  set total 0.0
+  set count 0
+  set index 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master] && ![string match DFF* $master]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {[string match ICG* $driver] != $gated || [incr index] % 8} {
+      continue
+    }
+    set arrival [clock_arrival [string map {\\ {}} [$inst getName]]/CLK $clock 0]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+set ungated_mean [mean_register_arrival 0 clk]
+set gated_mean [mean_register_arrival 1 clk]
+set gate_gap [expr {$ungated_mean - $gated_mean}]
+puts [format "registers at SS before padding: ungated %.1f ps, gated %.1f ps" $ungated_mean $gated_mean]
+if {$gate_gap < -$balance_tolerance} {
+  puts [format "gated registers %.1f ps after the ungated ones" [expr {-$gate_gap}]]
+}
+foreach root $gate_roots {
+  set pin [$root getName]/A
+  lappend padding [list $pin clk [expr {[clock_arrival $pin clk] + $gate_gap}]]
+}
 foreach mux [list $router_mux $config_mux] {
   lappend padding [list $mux/B1 scan_clk_top $mux_target]
 }
@@ -416,6 +510,8 @@ sta::redirect_file_begin $out/reports/4_cts_tree.txt
 puts "scan clock arrivals at SS in ps, with $delay_buffers delay buffers"
 puts [join $balance_report "\n"]
 puts [format "mean register arrival of clk in the top: %.1f ps" [mean_clock_arrival clk ss]]
+puts [format "registers at SS after padding: ungated %.1f ps, gated %.1f ps" \
+  [mean_register_arrival 0 clk] [mean_register_arrival 1 clk]]
 report_clock_skew
 report_clock_latency
 sta::redirect_file_end

@@ -1,7 +1,9 @@
 # Clock arrivals and setup repair on the top's built tree
 
 # Clock arrival at a pin, the latest rising edge at SS, in ps
-proc clock_arrival {pin_name clock} {
+# With required at 0, a pin that the clock does not reach gives an empty
+# result instead of stopping the stage.
+proc clock_arrival {pin_name clock {required 1}} {
   sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set latest ""
@@ -16,6 +18,9 @@ proc clock_arrival {pin_name clock} {
     }
   }
   $paths finish
+  if {$latest eq "" && !$required} {
+    return ""
+  }
   if {$latest eq ""} {
     puts "FAIL: no arrival of $clock at $pin_name"
     exit 1
