@@ -83,11 +83,13 @@ build/tonalite_mdu/5_1_global_route.odb: build/%/5_1_global_route.odb: build/%/s
 	$(call run_stage,5_1_global_route,ROUTE_STEP=global TOP_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) $(TOP_VIEWS) $(TOP_RUN) flow/top_route.tcl,$(TOP_SDC))
 
 # Detailed route and fill
+# TOP_ROUTE_ROUNDS bounds the detailed router's rounds.
+TOP_ROUTE_ROUNDS ?= 30
 build/tonalite_mdu/stamps/5_route: build/tonalite_mdu/5_1_global_route.odb FORCE
-	$(call stamp,flow/top_route.tcl flow/top_repair.tcl $(TOP_TCL) build/tonalite_mdu/5_1_global_route.odb,$(TOOL_VERSIONS))
+	$(call stamp,flow/top_route.tcl flow/top_repair.tcl $(TOP_TCL) build/tonalite_mdu/5_1_global_route.odb,$(TOOL_VERSIONS) rounds $(TOP_ROUTE_ROUNDS))
 
 build/tonalite_mdu/5_route.odb: build/%/5_route.odb: build/%/stamps/5_route
-	$(call run_stage,5_route,ROUTE_STEP=detailed $(TOP_VIEWS) $(TOP_RUN) flow/top_route.tcl)
+	$(call run_stage,5_route,ROUTE_STEP=detailed TOP_ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) $(TOP_VIEWS) $(TOP_RUN) flow/top_route.tcl)
 
 # Final database, netlist, DEF and GDS with the partitions' own layouts
 build/tonalite_mdu/stamps/6_final: build/tonalite_mdu/5_route.odb FORCE

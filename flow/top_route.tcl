@@ -116,10 +116,12 @@ if {$step eq "global"} {
 }
 
 # Detailed route
-# The router stops after 30 rounds. Violations that are left stay in the
-# database and its report, and sign-off's routing and DRC checks judge them.
+# The router stops after TOP_ROUTE_ROUNDS rounds (30 by default). Violations
+# that are left stay in the database and its report, and sign-off's routing
+# and DRC checks judge them. The report is also written after every round.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $out/reports/5_route_drc.rpt -verbose 1 -droute_end_iter 30
+detailed_route -output_drc $out/reports/5_route_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(TOP_ROUTE_ROUNDS) -drc_report_iter_step 1
 set violations [detailed_route_num_drvs]
 puts "detailed routing of $level leaves $violations violations"
 
