@@ -219,6 +219,9 @@ proc layer_track {layer} {
 
 # Straps are set in the grid settings from the core origin. A pin track
 # must clear a strap by its spacing, so a wire can leave the pin straight.
+# It also keeps the pin's own spacing on top of that, because the grid
+# generator bloats a strap and a fixed pin each by its spacing and drops the
+# strap along the pin's whole length where the two touch.
 proc strap_centres {layer low high} {
   global m5_strap m6_strap m7_strap edge_margin
   set centres {}
@@ -240,15 +243,17 @@ proc strap_centres {layer low high} {
 
 proc free_tracks {layer low high} {
   lassign [layer_track $layer] origin step
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
   set strap_spacing 0.072
-  set wire [um [[[ord::get_db_tech] findLayer $layer] getWidth]]
+  set pin_spacing [um [$tech_layer getSpacing]]
+  set wire [um [$tech_layer getWidth]]
   lassign [strap_centres $layer $low $high] strap_width centres
   set tracks {}
   for {set k [expr {int(ceil(($low - $origin) / $step))}]} {$origin + $k * $step <= $high} {incr k} {
     set x [expr {$origin + $k * $step}]
     set clear 1
     foreach centre $centres {
-      if {abs($x - $centre) < $strap_width / 2 + $strap_spacing + $wire / 2} {
+      if {abs($x - $centre) <= $strap_width / 2 + $strap_spacing + $pin_spacing + $wire / 2} {
         set clear 0
         break
       }

@@ -77,6 +77,19 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
+# Distance from the farthest point of a span to the nearest via on it
+proc via_reach {low high vias} {
+  set vias [lsort -integer $vias]
+  if {![llength $vias]} {
+    return [expr {$high - $low}]
+  }
+  set reach [expr {max([lindex $vias 0] - $low, $high - [lindex $vias end])}]
+  foreach left [lrange $vias 0 end-1] right [lrange $vias 1 end] {
+    set reach [expr {max($reach, ($right - $left) / 2)}]
+  }
+  return $reach
+}
+
 # Rails tied to the straps
 # Every point of an M2 rail must lie within one M5 strap pitch of a via
 # stack to M5.
@@ -107,11 +120,7 @@ foreach net {VDD VSS} {
         }
       }
     }
-    set xs [lsort -integer $xs]
-    set reach [expr {[llength $xs] ? max([lindex $xs 0] - $x0, $x1 - [lindex $xs end]) : $x1 - $x0}]
-    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
-      set reach [expr {max($reach, ($right - $left) / 2)}]
-    }
+    set reach [via_reach $x0 $x1 $xs]
     if {$reach > $stack_reach} {
       puts [format "%s rail at y %.3f, x %.3f to %.3f: %d via stacks, a point %.1f um from the nearest" \
         $net [expr {double($y) / $dbu}] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [llength $xs] \
@@ -123,6 +132,74 @@ foreach net {VDD VSS} {
   if {$loose} {
     error "$loose $net rails are loosely tied to the M5 straps"
   }
+}
+
+# Partitions tied to the M7 straps
+# A partition draws its current through its M6 supply pins, so every point
+# of them must lie within one M7 strap pitch of a via up to the top's grid.
+# The grid generator drops a strap without a message where a fixed pin
+# stands too close to it, and this is where that shows.
+set strap_reach [expr {int([dict get $m7_strap pitch] * $dbu)}]
+set partitions 0
+set loose 0
+foreach net {VDD VSS} {
+  set vias {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+      if {[[$via getBottomLayer] getName] eq "M6" && [[$via getTopLayer] getName] eq "M7"} {
+        lappend vias [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [expr {([$wire yMin] + [$wire yMax]) / 2}]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {mdu_port_ns mdu_port_ew}} {
+      continue
+    }
+    set pins 0
+    set far 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} {
+        continue
+      }
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getName] ne "M6"} {
+          continue
+        }
+        set xs {}
+        foreach via $vias {
+          lassign $via x y
+          if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+            lappend xs $x
+          }
+        }
+        set reach [via_reach [$rect xMin] [$rect xMax] $xs]
+        if {$reach > $strap_reach} {
+          puts [format "%s %s pin at y %.3f, x %.3f to %.3f: %d vias to M7, a point %.1f um from the nearest" \
+            [$inst getName] $net [expr {([$rect yMin] + [$rect yMax]) / 2.0 / $dbu}] [expr {double([$rect xMin]) / $dbu}] \
+            [expr {double([$rect xMax]) / $dbu}] [llength $xs] [expr {double($reach) / $dbu}]]
+          incr far
+        }
+        incr pins
+      }
+    }
+    puts "[$inst getName] $net: $pins M6 pins, $far further than [dict get $m7_strap pitch] um from a via to M7"
+    if {!$pins} {
+      error "[$inst getName] has no M6 $net pins"
+    }
+    incr partitions
+    incr loose $far
+  }
+}
+if {$partitions != 8} {
+  error "found $partitions partition supplies, expected 8"
+}
+if {$loose} {
+  error "$loose partition supply pins are loosely tied to the M7 straps"
 }
 
 # Pins clear of straps

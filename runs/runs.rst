@@ -4,7 +4,8 @@ Runs
 One line a run of the flow that decided something. The bench run that
 changed the credit timing is recorded in `bench-credit-timing.rst`_, the
 partition views for the top in `top-partition-views.rst`_ and the rail ties at
-the top in `top-rail-ties.rst`_, and the first full sign-off run of
+the top in `top-rail-ties.rst`_, the M7 straps over the local port in
+`top-local-port-straps.rst`_, and the first full sign-off run of
 ``mdu_port_ns`` in `signoff-mdu_port_ns-first.rst`_. The first shift IR
 on the top's own chain flush is in `top-shift-ir.rst`_, the top's clock tree
 and global route in `top-route.rst`_, the partitions' new clock stage, SRAM
@@ -192,6 +193,7 @@ abstract SRAM models and is an estimate.
 .. _bench-credit-timing.rst: bench-credit-timing.rst
 .. _top-partition-views.rst: top-partition-views.rst
 .. _top-rail-ties.rst: top-rail-ties.rst
+.. _top-local-port-straps.rst: top-local-port-straps.rst
 .. _signoff-mdu_port_ns-first.rst: signoff-mdu_port_ns-first.rst
 .. _top-shift-ir.rst: top-shift-ir.rst
 .. _top-route.rst: top-route.rst
