@@ -13,8 +13,9 @@ grid and ECO stage in `partition-clock-tree.rst`_, `partition-sram-grid.rst`_
 and `partition-eco.rst`_, the first pass of every level to GDS and
 sign-off in `first-pass.rst`_, the second pass of the partitions in
 `partition-second-pass.rst`_, the clocked top's global route in
-`top-second-pass.rst`_, and the third pass of the partitions and the top in
-`partition-third-pass.rst`_ and `top-third-pass.rst`_. Slack is at SS with 5% OCV
+`top-second-pass.rst`_, the third pass of the partitions and the top in
+`partition-third-pass.rst`_ and `top-third-pass.rst`_, and the fourth pass
+of the partitions in `partition-fourth-pass.rst`_. Slack is at SS with 5% OCV
 derates and the setup uncertainty of 26.7 ps; before the clock tree the clocks
 are ideal and the wires estimated, so those figures are not sign-off figures.
 Area is the standard-cell area without taps. Every figure rests on the
@@ -178,6 +179,28 @@ abstract SRAM models and is an estimate.
      - 0 (router; sign-off's routing, DRC and LVS find nothing)
      - 30,106
      - 3,910
+   * - `fourth partition pass <partition-fourth-pass.rst>`_
+     - mdu_port_ew
+     - 9a27439
+     - GDS with no router violation, full sign-off
+     - -5.1 (sign-off)
+     - -27.6 (sign-off)
+     - +6.8 (sign-off)
+     - 0
+     - 0 (router; sign-off's routing, DRC and LVS find nothing)
+     - 30,387
+     - 3,976
+   * - `fourth partition pass <partition-fourth-pass.rst>`_
+     - mdu_port_ns
+     - 9a27439
+     - GDS with no router violation, full sign-off
+     - -48.9 (sign-off), outputs -84.3
+     - -278 (sign-off), outputs -338
+     - -2.8 (sign-off)
+     - 0
+     - 0 (router; sign-off's routing, DRC and LVS find nothing)
+     - 30,007
+     - 3,910
    * - `top third pass <top-third-pass.rst>`_
      - tonalite_mdu
      - a7b5a47
@@ -205,3 +228,4 @@ abstract SRAM models and is an estimate.
 .. _top-second-pass.rst: top-second-pass.rst
 .. _partition-third-pass.rst: partition-third-pass.rst
 .. _top-third-pass.rst: top-third-pass.rst
+.. _partition-fourth-pass.rst: partition-fourth-pass.rst

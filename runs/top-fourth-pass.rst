@@ -1,0 +1,119 @@
+Top fourth pass: gate clones on a tree of their own, and a first detailed route
+===============================================================================
+
+The top was rebuilt from synthesis with the flow of commit 6c2cd53, on views
+written from the fourth-pass partitions' clock stage (``make views-ns
+views-ew VIEW_STAGE=4_cts``), so that it could start while the partitions
+were routed. Their pins are those of the routed partitions. Placement, the
+clock stage and global route ran at 5 threads, detailed routing at 6.
+Every figure rests on the abstract SRAM models and is an estimate. The grid
+fix of `top-local-port-straps.rst`_ came after this floorplan and is not in
+it.
+
+Clock stage
+-----------
+
+The clock-gate clones (214, behind the top's five gates) are now cut from
+the register tree before it is built and hung on a tree of their own from
+the net that the gates sat on: 35 buffers in 3 levels. The tree's root is
+then padded by the gap between the means of the ungated and gated
+registers::
+
+    registers at SS before padding: ungated 563.8 ps, gated 535.6 ps
+    registers at SS after padding: ungated 560.4 ps, gated 550.5 ps
+
+The scan clocks reached their partitions within 12.1 ps of ``clk``'s
+arrival there, and setup after the tree's repair was met (+0.1 ps on the
+flow SDC, every mode). Every group of partition pins kept 60 ps on ``clk``
+except two, at 10.9 ps with 18 endpoints each: the crossbar outputs of
+``u_port_xp`` and the crossbar inputs of ``u_port_ym``.
+
+Hold repair started at -177.8 ps on 3,539 endpoints and stopped at its cap
+of 4,511 buffers (10% of the instances) with -83.2 ps and a TNS of -16.8 ns
+left, for 44,500 cells in all. A look at the clocked database at FF with
+placement parasitics put most of the remaining endpoints on the input SRAMs'
+write data (``u_local.u_input.gen_slice[*].u_ram.u_ram/wdata_in``, -38.5 ps
+at worst there), with scan inputs next. The gated registers now arrive
+with the ungated ones on average, so the write-data registers' clock is no
+longer the whole story there (see below for the path).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the clock stage
+     - third pass (clones on their stand-ins' leaves)
+     - fourth pass (clones on a tree of their own)
+   * - partition views
+     - first pass, routed
+     - fourth pass, clock stage
+   * - setup after repair (SS)
+     - -181.0 ps on 143 endpoints
+     - +0.1 ps
+   * - hold endpoints before repair, worst
+     - 1,982, -159.4 ps
+     - 3,539, -177.8 ps
+   * - hold buffers (cap 10%), left after repair
+     - 4,510, -25.2 ps
+     - 4,511, -83.2 ps
+   * - cells after the clock stage
+     - 44,479
+     - 44,500
+
+The two passes ran on different partition views and placements, so the
+table does not isolate the gate tree.
+
+Routing
+-------
+
+Global route left 2 congested edges in 24 minutes, as in the third pass.
+Detailed routing, with its rounds bounded (``TOP_ROUTE_ROUNDS=1``), ran its
+first round to the end for the first time::
+
+    Completing 60% with 87239 violations.   elapsed time = 00:59:36
+    Completing 100% with 168515 violations. elapsed time = 01:56:15
+    Number of violations = 175314.
+
+.. list-table:: Violations after the first round, by type and layer
+   :header-rows: 1
+
+   * - type
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - end-of-line keep-out
+     - 18,114
+     - 13,660
+     - 25,756
+     - 12,754
+     - 5,102
+     - 738
+   * - short
+     - 12,098
+     - 11,064
+     - 8,382
+     - 5,492
+     - 3,196
+     - 1,474
+   * - end of line
+     - 4,038
+     - 4,036
+     - 4,477
+     - 2,257
+     - 674
+     - 188
+   * - metal spacing
+     - 2,889
+     - 6,645
+     - 3,147
+     - 2,035
+     - 879
+     - 287
+
+Cut spacing on V3 to V6 adds 16,327. The router took 22.8 GB at its peak.
+A bound of one round still runs the first optimisation round, so the stage
+went on into it.
+
+.. _top-local-port-straps.rst: top-local-port-straps.rst

@@ -7,65 +7,65 @@ hardened port partitions (`mdu_port_ew` twice, `mdu_port_ns` twice) in a pinwhee
 
 ![Top level after placement: four partitions in a pinwheel around the centre, which holds the top's logic and its 17 SRAMs](runs/pictures/tonalite_mdu_place.png)
 
-**The design is not signed off.** Both partitions were rebuilt from the clock tree (third pass), route with no
-violation and ran through the whole `signoff run` twice, the second time with `--record`. Their netlist checks now
-run and pass, apart from the netlist-to-RTL comparison. The recorded runs end SIGNOFF FAIL only on the record
-rows that they made stale (since removed), so both levels stand open on slack, slew, IR and the rtl comparison, and
-`mdu_port_ew` also on port skew. The top is clocked and globally routed (2 overflowing gcells), but its detailed
-route did not finish, so it has no GDS and no sign-off run. The table gives each target's latest measured figure and
-the run that made it. Every figure that involves the SRAMs rests on their abstract models and is an estimate.
+**The design is not signed off.** Both partitions were rebuilt from synthesis (fourth pass), route with no
+violation and ran through the whole `signoff run` with `--record`. Every netlist check now passes on both, the
+netlist-to-RTL comparison and port buffers included, and `mdu_port_ew` meets port skew. Both levels stand open on
+slack, slew and IR only. The recorded runs end SIGNOFF FAIL only on the pending rows that they made stale (since
+removed). The top is clocked on views of the partitions' clock stage, globally routed (2 overflowing gcells) and in
+detailed routing, which has not yet given it a GDS or a sign-off run. The table gives each target's latest measured
+figure and the run that made it. Every figure that involves the SRAMs rests on their abstract models and is an
+estimate.
 
 ## Targets and measured results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew`: -14.8 ps on 25 of 9,808 endpoints (class-table SRAM to `xb_req_outs`); `mdu_port_ns`: -65.2 ps on 98 (class-table SRAM) and -83.7 ps on 8 outputs (`xb_out_flit[245]`); top after its clock stage: -187.8 ps on 166 link inputs of the `mdu_port_ew` copies, on that level's first-pass view | sign-off of both partitions, third pass (flow of 3e38507, runs/partition-third-pass.rst); top clock stage (a7b5a47, runs/top-third-pass.rst) | open at every level |
-| hold at FF, every mode | 8 ps uncertainty | `mdu_port_ew`: met at every corner, +5.4 ps at worst; `mdu_port_ns`: met, +0.3 ps at worst; top clock stage: -108.9 ps left at its cap of 4,509 hold buffers | sign-off of both partitions, third pass; top clock stage (a7b5a47) | met in both partitions; open at the top |
-| fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | capture and shift setup at SS: `mdu_port_ew` -20.4 ps (`xb_in_valid` to a gate clone's enable), `mdu_port_ns` -19.9 ps (`xb_grant_valid`) and -95.8 ps on outputs; top: each scan clock padded to `clk`'s arrival at its partition within 12 ps, and every pin in test timed from `scan_clk_top` | sign-off of both partitions, third pass; top clock stage (a7b5a47) | open |
+| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew`: -5.1 ps on 7 of 9,806 endpoints (class-table SRAM to `entry_route`); `mdu_port_ns`: -48.9 ps on 9 (`in_flit_q` to `entry_class`) and -84.3 ps on 9 outputs (`xb_out_flit[184]`); top after its clock stage: +0.1 ps on the flow SDC, on views of the partitions' clock stage | sign-off of both partitions, fourth pass (9a27439, runs/partition-fourth-pass.rst); top clock stage (6c2cd53, runs/top-fourth-pass.rst) | open in both partitions; the top not yet routed |
+| hold at FF, every mode | 8 ps uncertainty | `mdu_port_ew`: met at every corner, +6.8 ps at worst; `mdu_port_ns`: -2.8 ps on 2 endpoints at FF (input SRAM write data); top clock stage: -83.2 ps left at its cap of 4,511 hold buffers | sign-off of both partitions, fourth pass; top clock stage (6c2cd53) | met in `mdu_port_ew`; open in `mdu_port_ns` and at the top |
+| fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | capture and shift setup at SS: `mdu_port_ew` met (+8.5 ps), `mdu_port_ns` registers met (+19.5 ps) and -96.4 ps on 12 outputs; top: each scan clock padded to `clk`'s arrival at its partition within 12 ps, and every pin in test timed from `scan_clk_top` | sign-off of both partitions, fourth pass; top clock stage (6c2cd53) | open on `mdu_port_ns`'s outputs |
 | throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check, commit da8823e | met in RTL simulation |
 | head latency | at most 10 cycles | 6 cycles, STAGE_DEPTH 1 | sign-off bench check, commit da8823e | met in RTL simulation |
-| cells per level | at most 38,000 | `mdu_port_ew` 30,582 and `mdu_port_ns` 30,106 routed (third pass); top 44,479 after its clock stage (the legalizer's count, with 4,509 hold buffers and 1,035 tie cells) | runs/partition-third-pass.rst; runs/top-third-pass.rst | met in the partitions; over the ceiling at the top |
-| whole design | about 95,000 instances | about 165,900 standard cells (`mdu_port_ew` 30,582 and `mdu_port_ns` 30,106 after routing, twice each, and the top's 44,479 after its clock stage; taps and fill aside); 119,100 at synthesis | runs/partition-third-pass.rst, runs/top-third-pass.rst, runs/first-synthesis.rst | open: about 75% above the plan |
+| cells per level | at most 38,000 | `mdu_port_ew` 30,387 and `mdu_port_ns` 30,007 routed (fourth pass); top 44,500 after its clock stage (with 4,511 hold buffers and the tie cells) | runs/partition-fourth-pass.rst; runs/top-fourth-pass.rst | met in the partitions; over the ceiling at the top |
+| whole design | about 95,000 instances | about 165,300 standard cells (`mdu_port_ew` 30,387 and `mdu_port_ns` 30,007 after routing, twice each, and the top's 44,500 after its clock stage; taps and fill aside); 119,100 at synthesis | runs/partition-fourth-pass.rst, runs/top-fourth-pass.rst, runs/first-synthesis.rst | open: about 74% above the plan |
 | scan | 8 chains a level, at most 900 flops | 8 chains of at most 558 flops in each partition, 8 of at most 681 at the top; `make scan-shift` flushes all 40 chains of the whole block (23,283 flops) | runs/first-pass.rst | met on the placed top and `mdu_port_ew` with the routed `mdu_port_ns` |
-| Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 6.0% and `mdu_port_ns` 5.6% routed (third pass); top 0.6% placed | runs/partition-third-pass.rst | met |
+| Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 7.2% and `mdu_port_ns` 3.7% routed (fourth pass); top 0.7% after its clock stage | runs/partition-fourth-pass.rst | met |
 | partition utilization | 56% at floorplan | 56.4% (176.31 x 52.38 um, both levels) | `scripts/check_targets.tcl` | met |
 | top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; global route of the clocked top leaves 2 overflowing gcells (M6, a7b5a47) |
-| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ns` 0.97% VDD, 0.98% VSS, at the class-table SRAM's clock driver; `mdu_port_ew` VDD within 0.8%, VSS 1.26% at an input SRAM's clock driver (third pass) | sign-off of both partitions, third pass | open |
+| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ns` 0.85% VDD, 1.09% VSS, beside the class-table SRAM's clock driver; `mdu_port_ew` VDD within 0.8%, VSS 1.03% at an input SRAM's clock driver (fourth pass) | sign-off of both partitions, fourth pass | open |
 | static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.443% VDD, 0.595% VSS (placed), `mdu_port_ns` 0.767%, 0.768% (routed), top 52.9%, 48.3% (placed), all on the top's shift activity | `make shift-ir` (runs/top-shift-ir.rst) | open at the top: `u_port_ym`'s current enters the grid 41 um from the nearest M7 via |
-| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` (third pass, recorded): 21 checks pass; open: rtl (26 registers), IR (VSS 1.26%), slack, port skew (70.7 ps), slew and port buffers. `mdu_port_ns` (third pass, recorded): 23 pass; open: rtl, IR (0.98%), slack, slew and port buffers. Each run's one failure is its own stale record row, since removed. The top not yet through `signoff run` | runs/signoff/mdu_port_ew-third.txt, runs/signoff/mdu_port_ns-third.txt, runs/signoff.csv | open |
+| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` (fourth pass, recorded): 22 checks pass; open: IR (VSS 1.03%), slack and slew. `mdu_port_ns` (fourth pass, recorded): 24 pass; open: IR (1.09%), slack (with 2 hold endpoints) and slew. Each run's failures are its own stale pending rows (rtl on both, clocks on `mdu_port_ew`), since removed. The top not yet through `signoff run` | runs/signoff/mdu_port_ew-fourth.txt, runs/signoff/mdu_port_ns-fourth.txt, runs/signoff.csv | open |
 
 Function is checked by the ten runs of the top-level testbench, which pass at every level with 100% of lines and
-branches covered (sign-off's bench and coverage checks, commit da8823e). `signoff run --only mutants` catches 28/30
-and 20/20 (top), 28/30 and 16/20 (`mdu_port_ns`) and 29/30 and 16/20 (`mdu_port_ew`). The four control survivors of
-each partition change per-entry writes of the input unit that no flit reaches after a reset (a lookup write into a
-unicast entry, and a store and a poisoned tail on one entry in one cycle), so no bench run can catch them. The main
-open items are:
+branches covered (sign-off's bench and coverage checks; for the partitions in their fourth pass at 9a27439, for the
+top at da8823e). `signoff run --only mutants` catches 28/30 and 20/20 (top, da8823e), 28/30 and 16/20
+(`mdu_port_ns`) and 29/30 and 16/20 (`mdu_port_ew`, both in the fourth pass). The four control survivors of each
+partition change per-entry writes of the input unit that no flit reaches after a reset (a lookup write into a
+unicast entry, and a store and a poisoned tail on one entry in one cycle); an earlier pass found that no bench run
+can reach them, and they stay listed. The main open items are:
 
-- The partitions' clock trees and ports (runs/partition-eco.rst): gate drivers fed from far copies of their tree
-  buffer leave `mdu_port_ew`'s port skew at 70.7 ps against 44.4 ps, the class-table SRAM is clocked one level too
-  late in both levels (setup -14.8 and -65.2 ps), flop outputs and gate enables have long unbuffered nets (slew),
-  and 13 to 16 ports meet logic directly. The ECO stage that mends them does not yet route (over 500,000
-  violations in its router's first pass), so it is off by default.
-- The top's clock tree spreads its registers from 304 to 739 ps at SS, and its hold repair stops at the cap of
-  4,509 buffers with -108.9 ps left. Clones of the clock gates kept on their stand-ins' leaves brought that to
-  -25.2 ps in a clock stage from the same placement; the flow now takes them, but the top has not been routed
-  with them (runs/top-third-pass.rst).
-- The top's detailed route runs about as slowly as before the tie cells were split (81,278 violations at 60% of
-  its first round after 58 minutes) and was stopped in that round, so the top has no routed database, GDS or
-  sign-off run, and the top holds 44,479 cells against its ceiling of 38,000.
-- The rebuilt partitions' pins moved between passes (6 in `mdu_port_ew`, 158 in `mdu_port_ns`), so the top, built
-  on the first-pass LEFs, must be floorplanned again on the third-pass views before it can be signed off with them.
-- The top's shift IR (52.9%) and flat timing across the levels (-19.3 ps from the top to `u_port_ym`) fail.
+- `mdu_port_ns` misses setup on 9 output bits (-84.3 ps, an INVx1 port driver on a routed wire far longer than
+  its estimate) and on 9 `entry_class` registers (-48.9 ps), and hold by 2.8 ps at FF on 2 SRAM write-data pins.
+  `mdu_port_ew` misses by 5.1 ps on the class-table SRAM's read path. Both have slew misses (55 and 10 pins at SS)
+  and IR drop over 0.8% beside an SRAM clock driver (runs/partition-fourth-pass.rst). The ECO stage that would
+  mend the timing on routed parasitics does not yet route, so it is off by default (runs/partition-eco.rst).
+- The top's hold repair stops at its cap of 4,511 buffers with -83.2 ps left, mostly at the input SRAMs' write
+  data and on scan paths, and the top holds 44,500 cells against its ceiling of 38,000 (runs/top-fourth-pass.rst).
+- The top's detailed route ended its first round with 175,314 violations after 116 minutes at 6 threads, most of
+  them end-of-line keep-out and short faults on M2 to M6. The centre's wiring demand over the SRAM rows is what
+  the global route already showed to be short of room (runs/top-centre-congestion.rst).
+- The top's grid over `u_port_ym` had lost its M7 straps to the local port's pins; the fix (18cd776,
+  runs/top-local-port-straps.rst) is in the flow but not in the top now being routed, and the top's shift IR
+  (52.9%) and flat timing across the levels (-19.3 ps from the top to `u_port_ym`) have not been run again.
 - An input whose multicast flits alternate classes at full rate can still fall behind its table lookups
   (design review R6).
 
 ## RTL freeze
 
-We propose to freeze the RTL at commit 44cc8f7. Its last changes are the shared class-table read (design review R6,
-from the failing `table_write` run) and the bench checks armed after the power-up reset (from sign-off's gatesim
-check), and no result of this pass calls for another change to the logic. Two items stand against the freeze and
-are listed: the 26 registers of `mdu_port_ns` that the netlist-to-RTL comparison still reports from random states,
-and the R6 case of alternating classes. The floorplans that the freeze would fix are these.
+We propose to freeze the RTL at commit c498268. Its last change takes out `credit_last`, a register that synthesis
+merged with bit 0 of `rx_credit_vc`, and with it the 26 registers that sign-off's netlist-to-RTL comparison reported
+on every partition netlist. That comparison now passes on both partitions, and the bench's ten runs pass (`make -f tb/bench.mk bench`, and
+sign-off's bench check on both partitions). One item stands against the freeze and is listed: the R6 case of
+alternating classes. The floorplans that the freeze would fix are these.
 
 | outline | size | utilization |
 |---|---|---|
