@@ -114,16 +114,18 @@ build/%/5_route.odb: build/%/stamps/5_route
 
 # ECO on the routed database
 # ECO_PARASITICS may name a folder of sign-off's SPEF of this layout (SS.spef
-# and FF.spef), which the repair then reads in place of its own extraction.
-# With ECO=1 the final stage takes the ECO's database in place of the
-# routed one. The ECO's detailed route has not yet finished on a partition,
-# so it is off unless asked for.
+# and FF.spef), which the repair then reads in place of an extraction.
+# Without it the routed database is extracted first, in a session apart
+# from the ECO's (see flow/eco.tcl). With ECO=1 the final stage takes the
+# ECO's database in place of the routed one. The ECO's detailed route has
+# not yet finished on a partition, so it is off unless asked for.
 ECO ?= 0
 ECO_PARASITICS ?=
 build/%/stamps/5_2_eco: build/%/5_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/partition_edits.tcl $(COMMON_TCL) $(FLOW_SDC) build/$*/5_route.odb $(wildcard $(ECO_PARASITICS)/*.spef),$(TOOL_VERSIONS))
+	$(call stamp,flow/eco.tcl flow/extract.tcl flow/partition_edits.tcl $(COMMON_TCL) $(FLOW_SDC) build/$*/5_route.odb $(wildcard $(ECO_PARASITICS)/*.spef),$(TOOL_VERSIONS))
 
 build/%/5_2_eco.odb: build/%/stamps/5_2_eco
+	$(if $(ECO_PARASITICS),,$(call run_stage,5_2_eco_extract,SPEF=build/$*/5_2_eco_before.spef $(OPENROAD_RUN) flow/extract.tcl,,build/$*/5_route.odb))
 	$(call run_stage,5_2_eco,ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD_RUN) flow/eco.tcl,$(FLOW_SDC))
 
 # Final database, netlist and GDS

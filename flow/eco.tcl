@@ -19,23 +19,29 @@ foreach net [$block getNets] {
 
 # Parasitics
 # Sign-off's own SPEF of this layout is read when ECO_PARASITICS names the
-# folder that holds it (one file a corner, SS.spef and FF.spef). Otherwise the layout
-# is extracted here as in the final report.
+# folder that holds it (one file a corner, SS.spef and FF.spef). Otherwise
+# make extracts the routed database into 5_2_eco_before.spef first, in a
+# session of its own. The extraction must stay out of this session because
+# it rewrites the wires of every net in the database in its own order, and
+# the detailed router reads those rewritten wires back with violations all
+# over the block (525,747 after a quarter of the first pass on mdu_port_ns).
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+  set spefs {}
   foreach corner $corners {
-    set spef $::env(ECO_PARASITICS)/[string toupper $corner].spef
-    if {![file exists $spef]} {
-      puts "FAIL: no parasitics for corner $corner in $::env(ECO_PARASITICS)"
-      exit 1
-    }
-    read_spef -corner $corner $spef
+    dict set spefs $corner $::env(ECO_PARASITICS)/[string toupper $corner].spef
   }
 } else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/5_2_eco_before.spef
+  set spefs {}
   foreach corner $corners {
-    read_spef -corner $corner $out/5_2_eco_before.spef
+    dict set spefs $corner $out/5_2_eco_before.spef
   }
+}
+dict for {corner spef} $spefs {
+  if {![file exists $spef]} {
+    puts "FAIL: no parasitics for corner $corner ($spef)"
+    exit 1
+  }
+  read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
 read_constraints
@@ -138,10 +144,8 @@ global_route -end_incremental -congestion_report_file $out/reports/5_2_eco_conge
 # The routed database keeps the global route's guides of every net, and the
 # detailed router assigns tracks to each net that has guides, over its own
 # wires (270,000 wires on mdu_port_ew). Only the nets to route again keep
-# their guides, which cut that to 21,000. Note that on mdu_port_ew the
-# router's first pass still reports over 500,000 violations either way (a
-# run without this step crashed after that pass), and that a net unrouted by
-# the retry below has no guides left.
+# their guides, which cut that to 21,000. Note that a net unrouted by the
+# retry below has no guides left.
 set cleared 0
 foreach net [$block getNets] {
   if {![dict exists $reroute [$net getName]] && [$net getWire] ne "NULL"} {
@@ -191,12 +195,14 @@ filler_placement $fillers
 global_connect
 check_placement
 
-# Timing on the new wires
+# Database, then timing on the new wires
+# The database is written ahead of the extraction, which would rewrite its
+# wires, and takes its own name only once the figures are out.
+write_db $out/5_2_eco_unchecked.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/5_2_eco.spef
 foreach corner $corners {
   read_spef -corner $corner $out/5_2_eco.spef
 }
 figures "after the ECO"
-
-write_db $out/5_2_eco.odb
+file rename -force $out/5_2_eco_unchecked.odb $out/5_2_eco.odb

@@ -141,4 +141,77 @@ which we have not narrowed down. No ``5_2_eco.odb`` exists and sign-off has
 not judged the stage. The final stage takes the ECO's database only with
 ``ECO=1``.
 
+Fourth-pass mdu_port_ns
+----------------------
+
+In this pass the clock stage makes the trunk, SRAM clock and port buffer
+edits, so on the routed ``mdu_port_ns`` the ECO only repairs. It found no
+gate driver to move and no port to buffer, and its own extraction read
+setup -97.3 ps (TNS -748.3 ps), hold -2.8 ps and 55 slew misses.
+``repair_design`` resized 10 cells and added 2 buffers, setup repair swapped
+the Vt of 5 cells and upsized one, and hold repair added 11 buffers, which
+left 61 nets to route again. The router's first pass still went to
+525,747 violations after its first quarter of the tiles and 794,158 at
+60%, at 12.2 GB, and was stopped.
+
+The cause is the ECO's own extraction. ``extract_parasitics`` puts the
+wires of every net into its own order before it extracts, and writes them
+back to the database. On ``5_route.odb`` all 31,500 routed signal nets came
+out marked as ordered, with their wire encoding cut from 3.48 to 1.55
+million codes, for example::
+
+    _00000_ before: 0 4 4 0 4 4 0 4 4 0 4 4 0 5 4 ...
+    _00000_ after:  0 4 9 7 4 7 4 7 4 7 4 7 4 7 4 7 7 9 1 4 4 7 ...
+
+The detailed router then reads these rewritten wires of nets it must not
+touch and reports violations all over the block. This also fits the first
+round, which read sign-off's SPEF instead of extracting and saw 482
+violations after its first pass. The crash on zero-length segments on
+``mdu_port_ew`` most likely came from the same rewritten wires, but that
+was not rerun.
+
+make now extracts ``5_route.odb`` into ``5_2_eco_before.spef`` in a
+session of its own (``flow/extract.tcl``, 46 s), and the ECO reads that
+SPEF. The ECO writes its database before its closing extraction, for the
+same reason. With the same repair and the same 61 nets, the router's first
+pass read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - extraction in the ECO session
+     - extraction in its own session
+   * - first, at 30% of the tiles
+     - 525,747
+     - 221
+   * - first, at 60%
+     - 794,158 (stopped)
+     - 303
+   * - first, complete
+     - not reached
+     - 665 (18 min)
+   * - second and third
+     - not reached
+     - 40 (15 min), then 22 (1.5 min)
+   * - fourth and fifth
+     - not reached
+     - 15, then 15
+
+Pin access took 13 minutes of each run, on 3 threads. In the sixth pass
+the router switched to its stubborn-tile flow with 15 violations left, and
+the session grew from 10.1 to 18.4 GB in 11 minutes. The machine had 4 GB
+free by then, so the run was stopped at 50% of that pass. The route
+stage's own stubborn-tile pass, with 2 violations, took 2.5 minutes at
+about 9 GB.
+
+Not checked
+~~~~~~~~~~~
+
+No ``5_2_eco.odb`` exists yet, so the "after the ECO" figures, the retry on
+DRT-1231 and sign-off of the stage are still open. The 15 violations left
+were not read, since the router writes its report only at the end.
+``mdu_port_ew`` was not run with the fix. The memory of the stubborn-tile
+passes has to be bounded before the stage can finish on this machine.
+
 .. _partition-clock-tree.rst: partition-clock-tree.rst
