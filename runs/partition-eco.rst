@@ -142,7 +142,7 @@ not judged the stage. The final stage takes the ECO's database only with
 ``ECO=1``.
 
 Fourth-pass mdu_port_ns
-----------------------
+-----------------------
 
 In this pass the clock stage makes the trunk, SRAM clock and port buffer
 edits, so on the routed ``mdu_port_ns`` the ECO only repairs. It found no
