@@ -33,9 +33,21 @@ of 4,511 buffers (10% of the instances) with -83.2 ps and a TNS of -16.8 ns
 left, for 44,500 cells in all. A look at the clocked database at FF with
 placement parasitics put most of the remaining endpoints on the input SRAMs'
 write data (``u_local.u_input.gen_slice[*].u_ram.u_ram/wdata_in``, -38.5 ps
-at worst there), with scan inputs next. The gated registers now arrive
-with the ungated ones on average, so the write-data registers' clock is no
-longer the whole story there (see below for the path).
+at worst there), with scan inputs next. The worst of them reads::
+
+    u_local.u_input.u_in_gate.u_icg_clone34/GCLK              268.6 ps   write-data register's clock
+    clkbuf_5_16__f_router_clk/Y                               300.2 ps   register tree leaf
+    u_local.u_input.gen_slice[5].u_ram.u_ram_wclk_driver/Y    371.7 ps   SRAM write-clock driver, +71.5 ps
+    library hold time                                          50.0 ps
+    slack                                                     -38.5 ps
+
+The SRAM's write clock comes 107 ps after its write-data registers' clock
+at FF, 71.5 ps of it in the SRAM's own clock driver and its wire from the
+leaf, and the SRAM model asks 50 ps of hold on top. The rest of the gap
+lies between the gate tree and the register tree's leaf at FF, although the
+padding brought their means at SS within 10 ps; how it splits was not
+measured. A write-clock driver placed at its leaf would remove most of the
+71.5 ps, which was not tried.
 
 .. list-table::
    :header-rows: 1
