@@ -88,8 +88,9 @@ In ``mdu_port_ew`` the class-table SRAM is still clocked 47 ps after the
 registers that its read data reaches, although the clock stage lifted it
 by 42.8 ps. Its read path misses by 5.1 ps.
 
-IR drop is lower on both levels than in the third pass, now that the SRAM
-clock drivers stand 3 um outside the macro edge, but the worst node of each
-still lies beside an SRAM clock driver, above 0.8%. Which share of the gain
-comes from the move was not measured. The ECO stage was not run in this
-pass.
+Against the third pass, IR drop fell on ``mdu_port_ew``'s VSS (1.26% to
+1.03%) and ``mdu_port_ns``'s VDD (0.97% to 0.85%) but rose on
+``mdu_port_ns``'s VSS (0.98% to 1.09%), now that the SRAM clock drivers
+stand 3 um outside the macro edge. The worst node of each level still lies
+beside an SRAM clock driver, above 0.8%. Which share of the change comes
+from the move was not measured. The ECO stage was not run in this pass.

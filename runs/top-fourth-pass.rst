@@ -128,4 +128,47 @@ Cut spacing on V3 to V6 adds 16,327. The router took 22.8 GB at its peak.
 A bound of one round still runs the first optimisation round, so the stage
 went on into it.
 
+Shift IR on the mended grid
+---------------------------
+
+A second top was built up to placement from the flow of commit bc04eae, on
+the routed fourth-pass partitions' own views, so that its grid has the M7
+straps over ``u_port_ym`` (`top-local-port-straps.rst`_). ``make
+scan-shift-tonalite_mdu`` flushed all 40 chains on it (23,283 flops), and
+``make shift-ir`` then solved every level on that activity, the partitions
+on their routed databases and the top on its placed one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, worst window
+     - VDD
+     - VSS
+     - limit
+     - before (`top-shift-ir.rst`_)
+   * - ``mdu_port_ew`` (``u_port_xp``)
+     - 0.508%
+     - 0.579%
+     - 1%
+     - 0.443%, 0.595%
+   * - ``mdu_port_ns`` (``u_port_yp``)
+     - 0.984%
+     - 1.171%
+     - 1%
+     - 0.767%, 0.768%
+   * - ``tonalite_mdu``
+     - 5.317%
+     - 4.968%
+     - 2%
+     - 52.9%, 48.3%
+
+The top's worst node is still a partition's single feed point, now 33.5 mV
+at ``u_port_ym`` in its own phase against 333 mV before, and 31.3 mV at
+``u_port_yp`` on VSS. ``mdu_port_ns`` fails on VSS at 7.38 mV, at the same
+node beside the class-table SRAM's clock driver (17.6, 51.3 um) where
+sign-off's multicast case fails. Both cases' maps are in ``runs/pictures``
+(``*_ir_shift_*`` and ``*_ir_multicast_*``; the top has no multicast map,
+since it has had no sign-off run).
+
 .. _top-local-port-straps.rst: top-local-port-straps.rst
+.. _top-shift-ir.rst: top-shift-ir.rst

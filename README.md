@@ -32,7 +32,7 @@ estimate.
 | partition utilization | 56% at floorplan | 56.4% (176.31 x 52.38 um, both levels) | `scripts/check_targets.tcl` | met |
 | top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; global route of the clocked top leaves 2 overflowing gcells (M6, a7b5a47) |
 | static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ns` 0.85% VDD, 1.09% VSS, beside the class-table SRAM's clock driver; `mdu_port_ew` VDD within 0.8%, VSS 1.03% at an input SRAM's clock driver (fourth pass) | sign-off of both partitions, fourth pass | open |
-| static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.443% VDD, 0.595% VSS (placed), `mdu_port_ns` 0.767%, 0.768% (routed), top 52.9%, 48.3% (placed), all on the top's shift activity | `make shift-ir` (runs/top-shift-ir.rst) | open at the top: `u_port_ym`'s current enters the grid 41 um from the nearest M7 via |
+| static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.508% VDD, 0.579% VSS and `mdu_port_ns` 0.984%, 1.171% (routed, fourth pass), top 5.32%, 4.97% (placed, with the M7 straps over `u_port_ym` restored; 52.9% before), all on the top's shift activity | `make shift-ir` on the placed top of bc04eae (runs/top-fourth-pass.rst) | open on `mdu_port_ns`'s VSS and at the top: each partition's window power enters the top's grid at a single node |
 | sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` (fourth pass, recorded): 22 checks pass; open: IR (VSS 1.03%), slack and slew. `mdu_port_ns` (fourth pass, recorded): 24 pass; open: IR (1.09%), slack (with 2 hold endpoints) and slew. Each run's failures are its own stale pending rows (rtl on both, clocks on `mdu_port_ew`), since removed. The top not yet through `signoff run` | runs/signoff/mdu_port_ew-fourth.txt, runs/signoff/mdu_port_ns-fourth.txt, runs/signoff.csv | open |
 
 Function is checked by the ten runs of the top-level testbench, which pass at every level with 100% of lines and
@@ -53,9 +53,10 @@ can reach them, and they stay listed. The main open items are:
 - The top's detailed route ended its first round with 175,314 violations after 116 minutes at 6 threads, most of
   them end-of-line keep-out and short faults on M2 to M6. The centre's wiring demand over the SRAM rows is what
   the global route already showed to be short of room (runs/top-centre-congestion.rst).
-- The top's grid over `u_port_ym` had lost its M7 straps to the local port's pins; the fix (18cd776,
-  runs/top-local-port-straps.rst) is in the flow but not in the top now being routed, and the top's shift IR
-  (52.9%) and flat timing across the levels (-19.3 ps from the top to `u_port_ym`) have not been run again.
+- The top's grid over `u_port_ym` had lost its M7 straps to the local port's pins. With the fix (18cd776,
+  runs/top-local-port-straps.rst) the top's shift IR fell from 52.9% to 5.3% on a placed top, still over its 2%,
+  and `mdu_port_ns` now fails shift IR on VSS (1.171%). The top being routed predates the fix. Flat timing
+  across the levels (-19.3 ps from the top to `u_port_ym`) has not been run again.
 - An input whose multicast flits alternate classes at full rate can still fall behind its table lookups
   (design review R6).
 
