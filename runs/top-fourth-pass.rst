@@ -131,7 +131,7 @@ went on into it.
 Shift IR on the mended grid
 ---------------------------
 
-A second top was built up to placement from the flow of commit bc04eae, on
+A second top was built up to placement from the flow of commit bd82b6e, on
 the routed fourth-pass partitions' own views, so that its grid has the M7
 straps over ``u_port_ym`` (`top-local-port-straps.rst`_). ``make
 scan-shift-tonalite_mdu`` flushed all 40 chains on it (23,283 flops), and
