@@ -15,7 +15,8 @@ sign-off in `first-pass.rst`_, the second pass of the partitions in
 `partition-second-pass.rst`_, the clocked top's global route in
 `top-second-pass.rst`_, the third pass of the partitions and the top in
 `partition-third-pass.rst`_ and `top-third-pass.rst`_, and the fourth pass
-of the partitions in `partition-fourth-pass.rst`_. Slack is at SS with 5% OCV
+of the partitions and the top in `partition-fourth-pass.rst`_ and
+`top-fourth-pass.rst`_. Slack is at SS with 5% OCV
 derates and the setup uncertainty of 26.7 ps; before the clock tree the clocks
 are ideal and the wires estimated, so those figures are not sign-off figures.
 Area is the standard-cell area without taps. Every figure rests on the
@@ -212,6 +213,17 @@ abstract SRAM models and is an estimate.
      - 81,278 at 60% of the first round
      - 44,479
      - not measured
+   * - `top fourth pass <top-fourth-pass.rst>`_
+     - tonalite_mdu
+     - 6c2cd53
+     - detailed route bounded to two rounds, GDS
+     - +0.1 after the tree's setup repair (flow SDC)
+     - not measured
+     - -83.2 at the repair's buffer cap
+     - 2 clocked
+     - 175,314 after the first round, 62,638 after the second
+     - 44,500
+     - 5,605
 
 .. _bench-credit-timing.rst: bench-credit-timing.rst
 .. _top-partition-views.rst: top-partition-views.rst
@@ -229,3 +241,4 @@ abstract SRAM models and is an estimate.
 .. _partition-third-pass.rst: partition-third-pass.rst
 .. _top-third-pass.rst: top-third-pass.rst
 .. _partition-fourth-pass.rst: partition-fourth-pass.rst
+.. _top-fourth-pass.rst: top-fourth-pass.rst

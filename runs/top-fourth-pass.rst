@@ -125,8 +125,21 @@ first round to the end for the first time::
      - 287
 
 Cut spacing on V3 to V6 adds 16,327. The router took 22.8 GB at its peak.
-A bound of one round still runs the first optimisation round, so the stage
-went on into it.
+A bound of one round still runs the first optimisation round, which took
+another 100 minutes and left 62,638 violations. Fill followed, and the final
+stage wrote the top's database, netlist and GDS with the partitions' own
+layouts, so the top has a routed database and a GDS for the first time,
+with those violations in it.
+
+The router's report lists each type up to 10,000 entries (40,834 listed).
+Counted in squares of 20 um, they lie in the centre's logic above the SRAM
+rows (y = 140 to 180 um, x = 60 to 160 um, up to 4,926 in one square) and,
+fewer, between and beside the SRAM rows; almost none lie over the
+partitions or in the channels. The dense logic at the top of the centre,
+not the wires over the SRAM rows, is where the router runs out of room.
+
+A sign-off run of this routed top was started once the GDS was written; its
+result is not part of this record.
 
 Shift IR on the mended grid
 ---------------------------

@@ -11,8 +11,9 @@ hardened port partitions (`mdu_port_ew` twice, `mdu_port_ns` twice) in a pinwhee
 violation and ran through the whole `signoff run` with `--record`. Every netlist check now passes on both, the
 netlist-to-RTL comparison and port buffers included, and `mdu_port_ew` meets port skew. Both levels stand open on
 slack, slew and IR only. The recorded runs end SIGNOFF FAIL only on the pending rows that they made stale (since
-removed). The top is clocked on views of the partitions' clock stage, globally routed (2 overflowing gcells) and in
-detailed routing, which has not yet given it a GDS or a sign-off run. The table gives each target's latest measured
+removed). The top, clocked on views of the partitions' clock stage, now has a routed database and a GDS for the first
+time, but its detailed route was bounded to two rounds and leaves 62,638 violations, and no sign-off run of it has
+finished. The table gives each target's latest measured
 figure and the run that made it. Every figure that involves the SRAMs rests on their abstract models and is an
 estimate.
 
@@ -30,7 +31,7 @@ estimate.
 | scan | 8 chains a level, at most 900 flops | 8 chains of at most 558 flops in each partition, 8 of at most 681 at the top; `make scan-shift` flushes all 40 chains of the whole block (23,283 flops) | runs/first-pass.rst | met on the placed top and `mdu_port_ew` with the routed `mdu_port_ns` |
 | Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 7.2% and `mdu_port_ns` 3.7% routed (fourth pass); top 0.7% after its clock stage | runs/partition-fourth-pass.rst | met |
 | partition utilization | 56% at floorplan | 56.4% (176.31 x 52.38 um, both levels) | `scripts/check_targets.tcl` | met |
-| top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; global route of the clocked top leaves 2 overflowing gcells (M6, a7b5a47) |
+| top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; the routed top of the fourth pass (6c2cd53) leaves 62,638 router violations after two bounded rounds |
 | static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ns` 0.85% VDD, 1.09% VSS, beside the class-table SRAM's clock driver; `mdu_port_ew` VDD within 0.8%, VSS 1.03% at an input SRAM's clock driver (fourth pass) | sign-off of both partitions, fourth pass | open |
 | static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.508% VDD, 0.579% VSS and `mdu_port_ns` 0.984%, 1.171% (routed, fourth pass), top 5.32%, 4.97% (placed, with the M7 straps over `u_port_ym` restored; 52.9% before), all on the top's shift activity | `make shift-ir` on the placed top of bd82b6e (runs/top-fourth-pass.rst) | open on `mdu_port_ns`'s VSS and at the top: each partition's window power enters the top's grid at a single node |
 | sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` (fourth pass, recorded): 22 checks pass; open: IR (VSS 1.03%), slack and slew. `mdu_port_ns` (fourth pass, recorded): 24 pass; open: IR (1.09%), slack (with 2 hold endpoints) and slew. Each run's failures are its own stale pending rows (rtl on both, clocks on `mdu_port_ew`), since removed. The top not yet through `signoff run` | runs/signoff/mdu_port_ew-fourth.txt, runs/signoff/mdu_port_ns-fourth.txt, runs/signoff.csv | open |
@@ -50,9 +51,10 @@ can reach them, and they stay listed. The main open items are:
   mend the timing on routed parasitics does not yet route, so it is off by default (runs/partition-eco.rst).
 - The top's hold repair stops at its cap of 4,511 buffers with -83.2 ps left, mostly at the input SRAMs' write
   data and on scan paths, and the top holds 44,500 cells against its ceiling of 38,000 (runs/top-fourth-pass.rst).
-- The top's detailed route ended its first round with 175,314 violations after 116 minutes at 6 threads, most of
-  them end-of-line keep-out and short faults on M2 to M6. The centre's wiring demand over the SRAM rows is what
-  the global route already showed to be short of room (runs/top-centre-congestion.rst).
+- The top's detailed route, bounded to two rounds, left 175,314 violations after the first (116 minutes at 6
+  threads) and 62,638 after the second, most of them shorts and end-of-line faults on M2 to M6 in the dense
+  logic at the top of the centre (y = 140 to 180 um). That logic area needs room or fewer cells before the route
+  can close (runs/top-fourth-pass.rst).
 - The top's grid over `u_port_ym` had lost its M7 straps to the local port's pins. With the fix (18cd776,
   runs/top-local-port-straps.rst) the top's shift IR fell from 52.9% to 5.3% on a placed top, still over its 2%,
   and `mdu_port_ns` now fails shift IR on VSS (1.171%). The top being routed predates the fix. Flat timing
