@@ -266,7 +266,7 @@ foreach entry $sram_clocks {
   }
   set name "[$inst getName]_[[$iterm getMTerm] getName]_driver"
   set driver [odb::dbInst_create $block $sram_driver $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$driver findITerm A] connect $feed
   [$driver findITerm Y] connect $net

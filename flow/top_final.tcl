@@ -3,6 +3,18 @@ source [file join [file dirname [info script]] top_load.tcl]
 
 load_design $out/5_route.odb
 
+# Nets named like a cell
+# Clock stages before the SRAM drivers' nets got the suffix _clock named
+# each such net after its driver, which no netlist reader accepts.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_clock"
+    puts "net $name renamed ${name}_clock"
+  }
+}
+
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v
