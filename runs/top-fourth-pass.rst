@@ -138,8 +138,14 @@ fewer, between and beside the SRAM rows; almost none lie over the
 partitions or in the channels. The dense logic at the top of the centre,
 not the wires over the SRAM rows, is where the router runs out of room.
 
-A sign-off run of this routed top was started once the GDS was written; its
-result is not part of this record.
+A sign-off run of this routed top was started once the GDS was written. It
+stopped at once on the netlist: each SRAM write-clock driver and its net
+shared a name, which sign-off's netlist reader refuses. The clock stage now
+names those nets apart and the final stage renames any net named like a cell
+(46403ff); the final stage was run again with that rename on this database
+(17 nets) and sign-off started again. Its result is not part of this record.
+
+.. image:: pictures/tonalite_mdu_fourth_final.png
 
 Shift IR on the mended grid
 ---------------------------
