@@ -143,9 +143,49 @@ stopped at once on the netlist: each SRAM write-clock driver and its net
 shared a name, which sign-off's netlist reader refuses. The clock stage now
 names those nets apart and the final stage renames any net named like a cell
 (46403ff); the final stage was run again with that rename on this database
-(17 nets) and sign-off started again. Its result is not part of this record.
+(17 nets) and sign-off started again (below).
 
 .. image:: pictures/tonalite_mdu_fourth_final.png
+
+First sign-off run of the routed top
+------------------------------------
+
+``signoff run signoff/tonalite_mdu.toml -j 8`` on the renamed final
+database, with the routed partitions' own views and GDS, had not finished
+when this record was written; runs/signoff/tonalite_mdu-fourth-partial.txt
+holds what it had printed after about 35 minutes. The top passes design,
+bench, coverage, antenna, placement, size, grid, equiv, gatesim, parasitics,
+power and corners, which had pending rows of their own (now removed).
+structure failed only on three constant AHB read-data bits and five unread
+AHB inputs, which are now listed under ``[[allow]]`` with their reasons; a
+run of that check alone then passed. The rest is open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup in func at SS -1.204 ns on 4,089 of 16,818 endpoints
+       (``u_port_xp/xb_out_flit[33]`` to ``u_port_ym/xb_in_flit[33]``), hold at
+       FF -75.7 ps on 1,922 endpoints (input SRAM write data)
+   * - electrical
+     - 2,710 pins over the slew limit at SS, 23 over capacitance
+   * - lvs
+     - 847 shorts, from the router's violations
+   * - ir
+     - 79.6% (VDD) at ``u_port_ym``'s single feed point, on the grid from
+       before `top-local-port-straps.rst`_
+   * - macros
+     - the partitions' LEFs of the clock stage differ from the routed ones in
+       their obstructions (12 places each)
+   * - crossings
+     - 40,816 capture-mode crossings between ``scan_clk_top`` and the
+       partitions' scan clocks without an entry, not yet traced
+
+These figures are those of a layout whose router left 62,638 violations, so
+slack, slew and LVS say more about the route than about the design.
+
 
 Shift IR on the mended grid
 ---------------------------

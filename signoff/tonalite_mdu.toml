@@ -60,6 +60,17 @@ lef = "$partitions/mdu_port_ns/views/mdu_port_ns.lef"
 gds = "$partitions/mdu_port_ns/6_final.gds"
 lib = { slow = "$partitions/mdu_port_ns/views/mdu_port_ns_ss.lib", typical = "$partitions/mdu_port_ns/views/mdu_port_ns_tt.lib", fast = "$partitions/mdu_port_ns/views/mdu_port_ns_ff.lib" }
 
+# AHB-Lite bits that the register file never uses
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "the configuration registers use bits 27:0 at most, and the ID word 0x4D445501 has these three bits at zero, so they always read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "an AHB-Lite slave treats NONSEQ and SEQ alike, so only HTRANS[1] marks a transfer, and no configuration register takes write data above bit 27"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
