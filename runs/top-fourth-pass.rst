@@ -153,7 +153,8 @@ First sign-off run of the routed top
 ``signoff run signoff/tonalite_mdu.toml -j 8`` on the renamed final
 database, with the routed partitions' own views and GDS, had not finished
 when this record was written; runs/signoff/tonalite_mdu-fourth-partial.txt
-holds what it had printed after about 35 minutes. The top passes design,
+holds what it had printed after about 35 minutes, and
+runs/signoff/tonalite_mdu-fourth-partial-2.txt after about 60. The top passes design,
 bench, coverage, antenna, placement, size, grid, equiv, gatesim, parasitics,
 power and corners, which had pending rows of their own (now removed).
 structure failed only on three constant AHB read-data bits and five unread
@@ -182,6 +183,12 @@ run of that check alone then passed. The rest is open:
    * - crossings
      - 40,816 capture-mode crossings between ``scan_clk_top`` and the
        partitions' scan clocks without an entry, not yet traced
+   * - routing, drc
+     - the router's own faults, seen again by the checker (36 of 40 rule
+       items fail) and by DRC (M4.S.2 2,307, M5.S.2 993, M4.AUX.3 654 and
+       9 more rules)
+
+rtl and mutants passed later in the same run (rtl's pending row is removed).
 
 These figures are those of a layout whose router left 62,638 violations, so
 slack, slew and LVS say more about the route than about the design.
