@@ -65,11 +65,14 @@ if {$step eq "global"} {
 
   # Repair on the global route's parasitics
   # The global route reads up to 50 ps kinder than the extraction after
-  # detailed routing, so setup repair aims 40 ps above zero. Hold is mended
-  # again at both corners, and the touched nets are routed again.
-  # With TOP_ROUTE_REPAIR at 0 the stage ends here. On the top, hold repair
-  # on these parasitics reroutes after every buffer and had not ended after
-  # 40 minutes, so a routed top can then be had from the tree's repair alone.
+  # detailed routing, so setup repair aims 40 ps above zero, and the touched
+  # nets are routed again. With TOP_ROUTE_REPAIR at 0 the stage ends here.
+  # Without this repair, the routed top of 6c2cd53 had crossbar wires of up
+  # to 0.57 ns between a partition pin and its driver, with 2,710 pins over
+  # the slew limit and setup missed by 1.2 ns.
+  # Hold is not repaired again here: on these parasitics the repair reroutes
+  # after every buffer and had not ended after 40 minutes, and the clock
+  # stage's hold repair stands.
   if {!$::env(TOP_ROUTE_REPAIR)} {
     write_db $out/5_1_global_route.odb
     exit
@@ -80,8 +83,6 @@ if {$step eq "global"} {
   repair_design
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_partition_setup 70 -setup_margin 40
-  unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-  repair_link_hold
   set report $out/reports/5_1_congestion_repaired.rpt
   file delete $report
   # Incremental rerouting of the repaired nets stalls for hours wherever

@@ -151,12 +151,11 @@ First sign-off run of the routed top
 ------------------------------------
 
 ``signoff run signoff/tonalite_mdu.toml -j 8`` on the renamed final
-database, with the routed partitions' own views and GDS, had not finished
-when this record was written; runs/signoff/tonalite_mdu-fourth-partial.txt
-holds what it had printed after about 35 minutes, and
-runs/signoff/tonalite_mdu-fourth-partial-2.txt after about 60. The top passes design,
+database, with the routed partitions' own views and GDS, ran in full in
+63 minutes (runs/signoff/tonalite_mdu-fourth.txt). The top passes design,
 bench, coverage, antenna, placement, size, grid, equiv, gatesim, parasitics,
-power and corners, which had pending rows of their own (now removed).
+power, corners, rtl, mutants, sdc, constrained and exceptions; those with
+pending rows of their own failed only on those rows, which are now removed.
 structure failed only on three constant AHB read-data bits and five unread
 AHB inputs, which are now listed under ``[[allow]]`` with their reasons; a
 run of that check alone then passed. The rest is open:
@@ -187,8 +186,20 @@ run of that check alone then passed. The rest is open:
      - the router's own faults, seen again by the checker (36 of 40 rule
        items fail) and by DRC (M4.S.2 2,307, M5.S.2 993, M4.AUX.3 654 and
        9 more rules)
+   * - clocks
+     - port skew on ``clk`` 84.0 ps at SS against 44.4 (``u_local.peer_ready_q``,
+       4 of 1,066 port registers over), clock slew at TT 65.5 ps against 60
+       on 7 of 5,442 pins (``u_local.u_input.gen_head[2]`` payload registers)
+   * - levels
+     - both partitions' own runs end SIGNOFF FAIL on their open rows
+   * - record
+     - the run was not recorded (no ``--record``)
 
-rtl and mutants passed later in the same run (rtl's pending row is removed).
+The crossings row has a cause in the project's configuration: in
+signoff/tonalite_mdu.toml, ``patience`` and ``related_clocks`` stood after the
+``[vars]`` table and so belonged to it, and sign-off never read them as
+settings. They now stand before it; the run of crossings alone that checks
+this is in the records of the fifth pass.
 
 These figures are those of a layout whose router left 62,638 violations, so
 slack, slew and LVS say more about the route than about the design.

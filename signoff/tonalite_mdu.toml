@@ -1,17 +1,17 @@
 include = ["signoff/tonalite_mdu.limits.toml", "signoff/tonalite_mdu.ports.toml", "flow/top_bumps.toml"]
 design = "designs/tonalite_mdu.json"
 
-# Build folder of the partitions, which a run from another checkout can point
-# at with -D partitions=DIR
-[vars]
-partitions = "build"
-
 # The top holds about five times a partition's cells, counted flat
 patience = 4
 
 # The test controller keeps the five scan clocks a fifth of the period apart in
 # capture and shift, so paths between them are timed, not synchronized.
 related_clocks = [["scan_clk_top", "scan_clk_xp", "scan_clk_xm", "scan_clk_yp", "scan_clk_ym"]]
+
+# Build folder of the partitions, which a run from another checkout can point
+# at with -D partitions=DIR
+[vars]
+partitions = "build"
 
 [files]
 synth = "build/tonalite_mdu/1_synth.v"
