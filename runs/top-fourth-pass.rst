@@ -249,3 +249,38 @@ since it has had no sign-off run).
 
 .. _top-local-port-straps.rst: top-local-port-straps.rst
 .. _top-shift-ir.rst: top-shift-ir.rst
+
+Flat timing of the routed top
+-----------------------------
+
+``make flat-timing`` ran on the routed top (its final stage's own extraction,
+written by ``flow/top_report.tcl``) with the fourth-pass partitions, every
+mode at SS and FF, in about 20 minutes on 2 threads. Every loaded driver had
+parasitics. The output is in runs/flat-timing-fourth.txt, and it fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - func
+     - -1,455.7 (``u_port_xp`` to ``u_port_ym``, crossbar bit 33)
+     - -61.3
+     - -75.7
+   * - capture
+     - -995.4 (``u_port_yp`` to ``u_port_ym``)
+     - -102.2
+     - -82.0
+   * - shift
+     - -274.0 (``u_port_ym`` to the top)
+     - -102.2
+     - -82.0
+
+Inside each partition the figures equal the partitions' own sign-off runs
+(-5.1 ps in ``mdu_port_ew``, -48.9 ps and a 2.8 ps hold miss in
+``mdu_port_ns``). The paths between levels fail on the same long crossbar
+wires that fail the top's own sign-off, and hold at FF on the input SRAMs'
+write data. The worst hold in capture and shift runs from ``u_ahb.ack_seen``
+into the scan input of the router reset synchronizer's first stage.
