@@ -43,3 +43,26 @@ mdu_port_ns,setup_slack_ns,-0.096439
 mdu_port_ns,synth_cells,22456
 mdu_port_ns,timed_endpoints,32760
 mdu_port_ns,wire_length_um,262144
+tonalite_mdu,bench_credit_return_cycles,5
+tonalite_mdu,bench_credit_to_send_cycles,5
+tonalite_mdu,bench_head_latency_cycles,6
+tonalite_mdu,bench_port_flits_per_cycle,1
+tonalite_mdu,bench_starvation_wait_cycles,42
+tonalite_mdu,bench_vc0_flits_per_cycle,1
+tonalite_mdu,bench_vc1_flits_per_cycle,1
+tonalite_mdu,bench_vc2_flits_per_cycle,1
+tonalite_mdu,bench_workload_end_ns,1901.7
+tonalite_mdu,bench_workload_start_ns,569.7
+tonalite_mdu,cell_area_um2,5604.77
+tonalite_mdu,core_area_um2,57097.1
+tonalite_mdu,die_area_um2,59180.3
+tonalite_mdu,excepted_endpoints,284
+tonalite_mdu,exceptions,12
+tonalite_mdu,hold_slack_ns,-0.102173
+tonalite_mdu,max_delays_ns,0.8888
+tonalite_mdu,period_ns,0.8888
+tonalite_mdu,power_mw,405.069
+tonalite_mdu,setup_slack_ns,-1.20425
+tonalite_mdu,synth_cells,34151
+tonalite_mdu,timed_endpoints,58508
+tonalite_mdu,wire_length_um,922654

@@ -192,14 +192,15 @@ run of that check alone then passed. The rest is open:
        on 7 of 5,442 pins (``u_local.u_input.gen_head[2]`` payload registers)
    * - levels
      - both partitions' own runs end SIGNOFF FAIL on their open rows
-   * - record
-     - the run was not recorded (no ``--record``)
 
-The crossings row has a cause in the project's configuration: in
+The crossings row had a cause in the project's configuration: in
 signoff/tonalite_mdu.toml, ``patience`` and ``related_clocks`` stood after the
 ``[vars]`` table and so belonged to it, and sign-off never read them as
-settings. They now stand before it; the run of crossings alone that checks
-this is in the records of the fifth pass.
+settings. They now stand before it (6f405d1), and a run of crossings alone
+then passed (runs/signoff/tonalite_mdu-crossings-fix.txt). The whole run was
+then made again on the same database with ``--record`` and ``-j 4`` (7,495 s,
+runs/signoff/tonalite_mdu-fourth-recorded.txt, figures in runs/signoff.csv):
+20 checks pass, crossings among them, and the same nine stand open.
 
 These figures are those of a layout whose router left 62,638 violations, so
 slack, slew and LVS say more about the route than about the design.

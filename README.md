@@ -12,8 +12,8 @@ violation and ran through the whole `signoff run` with `--record`. Every netlist
 netlist-to-RTL comparison and port buffers included, and `mdu_port_ew` meets port skew. Both levels stand open on
 slack, slew and IR only. The recorded runs end SIGNOFF FAIL only on the pending rows that they made stale (since
 removed). The top, clocked on views of the partitions' clock stage, now has a routed database and a GDS for the first
-time, but its detailed route was bounded to two rounds and leaves 62,638 violations. Its first full sign-off run
-passes 17 checks and stands open on slack, clocks, slew, LVS, IR, macros, routing and DRC, all but the last two
+time, but its detailed route was bounded to two rounds and leaves 62,638 violations. Its recorded sign-off run
+passes 20 checks and stands open on slack, clocks, slew, LVS, IR, macros, routing and DRC, all but the last two
 figures of a route that the router left unfinished. The table gives each target's latest measured
 figure and the run that made it. Every figure that involves the SRAMs rests on their abstract models and is an
 estimate.
@@ -35,7 +35,7 @@ estimate.
 | top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; the routed top of the fourth pass (6c2cd53) leaves 62,638 router violations after two bounded rounds |
 | static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ns` 0.85% VDD, 1.09% VSS, beside the class-table SRAM's clock driver; `mdu_port_ew` VDD within 0.8%, VSS 1.03% at an input SRAM's clock driver (fourth pass) | sign-off of both partitions, fourth pass | open |
 | static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.508% VDD, 0.579% VSS and `mdu_port_ns` 0.984%, 1.171% (routed, fourth pass), top 5.32%, 4.97% (placed, with the M7 straps over `u_port_ym` restored; 52.9% before), all on the top's shift activity | `make shift-ir` on the placed top of bd82b6e (runs/top-fourth-pass.rst) | open on `mdu_port_ns`'s VSS and at the top: each partition's window power enters the top's grid at a single node |
-| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` (fourth pass, recorded): 22 checks pass; open: IR (VSS 1.03%), slack and slew. `mdu_port_ns` (fourth pass, recorded): 24 pass; open: IR (1.09%), slack (with 2 hold endpoints) and slew. Each run's failures are its own stale pending rows (rtl on both, clocks on `mdu_port_ew`), since removed. The routed top (6c2cd53, 62,638 router violations left) ran the whole `signoff run` once (63 minutes, not recorded): 17 checks pass, structure too once its AHB allowances were listed, and crossings once `related_clocks` was moved out of the `[vars]` table where it had been ignored (6f405d1); open: slack (-1.204 ns setup, -75.7 ps hold), clocks (port skew 84.0 ps, clock slew 65.5 ps at TT), slew, LVS (847 shorts), IR (79.6% on the old grid), macros (LEFs of the clock stage), routing and DRC (the router's faults), and levels | runs/signoff/mdu_port_ew-fourth.txt, runs/signoff/mdu_port_ns-fourth.txt, runs/signoff/tonalite_mdu-fourth.txt, runs/signoff/tonalite_mdu-crossings-fix.txt, runs/signoff.csv | open |
+| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` (fourth pass, recorded): 22 checks pass; open: IR (VSS 1.03%), slack and slew. `mdu_port_ns` (fourth pass, recorded): 24 pass; open: IR (1.09%), slack (with 2 hold endpoints) and slew. Each run's failures are its own stale pending rows (rtl on both, clocks on `mdu_port_ew`), since removed. The routed top (6c2cd53, 62,638 router violations left) ran the whole `signoff run` with `--record` (7,495 s at `-j 4`, runs/signoff/tonalite_mdu-fourth-recorded.txt): 20 checks pass, structure too once its AHB allowances were listed, and crossings once `related_clocks` was moved out of the `[vars]` table where it had been ignored (6f405d1); open: slack (-1.204 ns setup, -75.7 ps hold), clocks (port skew 84.0 ps, clock slew 65.5 ps at TT), slew, LVS (847 shorts), IR (79.6% on the old grid), macros (LEFs of the clock stage), routing and DRC (the router's faults), and levels | runs/signoff/mdu_port_ew-fourth.txt, runs/signoff/mdu_port_ns-fourth.txt, runs/signoff/tonalite_mdu-fourth-recorded.txt, runs/signoff/tonalite_mdu-crossings-fix.txt, runs/signoff.csv | open |
 
 Function is checked by the ten runs of the top-level testbench, which pass at every level with 100% of lines and
 branches covered (sign-off's bench and coverage checks; for the partitions in their fourth pass at 9a27439, for the
