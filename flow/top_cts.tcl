@@ -396,6 +396,208 @@ proc add_delay_buffers {pin_name count} {
   }
 }
 
+# SRAM clocks against their launching registers
+# An SRAM holds its inputs 50 ps after its clock, so its clock edge must
+# come some 20 ps ahead of the registers that launch them. Fed from its
+# leaf's parent, an input SRAM was clocked 40 to 65 ps after its write-data
+# registers at FF, and hold repair ran out of buffers on those pins. Each
+# SRAM driver may therefore move up its clock's register tree, to the net
+# whose arrival at FF, with the wire to the driver estimated from the
+# distance, brings the SRAM that far ahead of its earliest launching
+# register. The estimate is corrected by measurement in up to three rounds,
+# and a driver keeps whichever feed, the leaf's parent included, measured
+# earliest. The gate trees are left out, since a driver there delays the
+# very registers that it is meant to precede, and so are feeds more than
+# 40 um away, whose stubs loaded the trunk and made every register on it
+# some 30 ps later. The step comes ahead of the padding below, which then
+# sees the trunk's final load.
+proc ff_arrival {pin_name clock} {
+  set pin_name [string map {\\ {}} $pin_name]
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ ff \\S+ $clock \\^" [$path tag]]} {
+      set time [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return [expr {$latest eq "" ? "" : $latest * 1e12}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc register_tree_nets {net skip} {
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    lappend nets $current
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {$name in $skip || [string match gate_clock_* $name] || [string match clock_delay_* $name] || ![is_buffer $inst]} {
+        continue
+      }
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return $nets
+}
+
+proc feed_arrival {net clock} {
+  set source [net_driver $net]
+  return [ff_arrival "[[$source getInst] getName]/[[$source getMTerm] getName]" $clock]
+}
+
+proc feed_distance {net driver} {
+  lassign [[net_driver $net] getAvgXY] found x y
+  set box [$driver getBBox]
+  return [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($::dbu)}]
+}
+
+set sram_margin 20.0
+set wire_ps_per_um 0.5
+set max_stub 40.0
+set sram_driver_names {}
+dict for {sram_name nets} $sram_drivers {
+  dict for {net_name net} $nets {
+    lappend sram_driver_names [[[net_driver $net] getInst] getName]
+  }
+}
+estimate_parasitics -placement
+set alignments {}
+set feed_arrivals {}
+dict for {sram_name nets} $sram_drivers {
+  set sram [$block findInst $sram_name]
+  set inputs {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      lappend inputs {*}[get_pins -quiet [string map {\\ {}} "$sram_name/[[$iterm getMTerm] getName]"]]
+    }
+  }
+  dict for {net_name net} $nets {
+    set driver [[net_driver $net] getInst]
+    set clock clk
+    if {[ff_arrival [$driver getName]/Y $clock] eq ""} {
+      set clock fab_clk
+    }
+    set launch ""
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[get_property $start is_port] || ![string match */CLK [get_full_name $start]]} {
+        continue
+      }
+      set arrival [ff_arrival [get_full_name $start] $clock]
+      if {$arrival ne "" && ($launch eq "" || $arrival < $launch)} {
+        set launch $arrival
+      }
+    }
+    if {$launch eq ""} {
+      puts "[$driver getName] stays on its leaf: no register on $clock launches into $sram_name"
+      continue
+    }
+    set candidates {}
+    foreach candidate [register_tree_nets [$block findNet $net_name] $sram_driver_names] {
+      if {[net_driver $candidate] eq ""} {
+        continue
+      }
+      set key "$clock [$candidate getName]"
+      if {![dict exists $feed_arrivals $key]} {
+        dict set feed_arrivals $key [feed_arrival $candidate $clock]
+      }
+      set arrival [dict get $feed_arrivals $key]
+      set distance [feed_distance $candidate $driver]
+      if {$arrival ne "" && $distance <= $max_stub} {
+        lappend candidates [list $candidate $arrival $distance]
+      }
+    }
+    set before [ff_arrival [$driver getName]/Y $clock]
+    set feed [[$driver findITerm A] getNet]
+    dict set alignments [$driver getName] [dict create sram $sram_name clock $clock launch $launch \
+      candidates $candidates correction 0.0 before $before best $feed best_arrival $before]
+  }
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  dict for {driver_name entry} $alignments {
+    set driver [$block findInst $driver_name]
+    set target [expr {[dict get $entry launch] - $sram_margin}]
+    set choice ""
+    set choice_estimate ""
+    foreach candidate [dict get $entry candidates] {
+      lassign $candidate net arrival distance
+      set estimate [expr {$arrival + 15.0 + $wire_ps_per_um * $distance + [dict get $entry correction]}]
+      set better [expr {$choice eq "" || ($estimate <= $target ? ($choice_estimate > $target || $estimate > $choice_estimate) : ($choice_estimate > $target && $estimate < $choice_estimate))}]
+      if {$better} {
+        set choice $net
+        set choice_estimate $estimate
+      }
+    }
+    if {$choice ne "" && [[$driver findITerm A] getNet] ne $choice} {
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $choice
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+  set late 0
+  dict for {driver_name entry} $alignments {
+    set driver [$block findInst $driver_name]
+    set clock [dict get $entry clock]
+    set feed [[$driver findITerm A] getNet]
+    set arrival [ff_arrival $driver_name/Y $clock]
+    set wire [expr {$arrival - [feed_arrival $feed $clock] - 15.0 - $wire_ps_per_um * [feed_distance $feed $driver]}]
+    dict set entry correction $wire
+    if {$arrival < [dict get $entry best_arrival]} {
+      dict set entry best $feed
+      dict set entry best_arrival $arrival
+    }
+    dict set alignments $driver_name $entry
+    if {$arrival > [dict get $entry launch] - $sram_margin + 5.0} {
+      incr late
+    }
+  }
+  puts "SRAM clock alignment round $round: $moved drivers moved, $late still late"
+}
+
+set alignment_report {}
+dict for {driver_name entry} $alignments {
+  set driver [$block findInst $driver_name]
+  if {[[$driver findITerm A] getNet] ne [dict get $entry best]} {
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect [dict get $entry best]
+  }
+}
+estimate_parasitics -placement
+dict for {driver_name entry} $alignments {
+  set driver [$block findInst $driver_name]
+  lappend alignment_report [format "%-60s launch %6.1f clock %6.1f (leaf %6.1f) from %s" $driver_name \
+    [dict get $entry launch] [ff_arrival $driver_name/Y [dict get $entry clock]] [dict get $entry before] \
+    [[[$driver findITerm A] getNet] getName]]
+}
+
 # Pins to pad: pin, its clock, the arrival it must reach
 set padding {}
 foreach {instance level side} {u_port_xp mdu_port_ew xp u_port_xm mdu_port_ew xm u_port_yp mdu_port_ns yp u_port_ym mdu_port_ns ym} {
@@ -512,6 +714,8 @@ puts [join $balance_report "\n"]
 puts [format "mean register arrival of clk in the top: %.1f ps" [mean_clock_arrival clk ss]]
 puts [format "registers at SS after padding: ungated %.1f ps, gated %.1f ps" \
   [mean_register_arrival 0 clk] [mean_register_arrival 1 clk]]
+puts "SRAM clocks at FF in ps, against their earliest launching register"
+puts [join $alignment_report "\n"]
 report_clock_skew
 report_clock_latency
 sta::redirect_file_end
