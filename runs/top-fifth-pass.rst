@@ -38,6 +38,109 @@ TOP_ROUTE_REPAIR=1`` from the clock stage:
    * - whole stage
      - 6,637 s
 
+Detailed route
+--------------
+
+Two rounds of the detailed router on 10 threads took 5,198 s and left far
+fewer violations than in the fourth pass, though not none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - after the first round
+     - after the second
+     - time
+   * - fourth (6c2cd53, clock-stage views, old grid, no repair)
+     - 175,314
+     - 62,638
+     - about 216 min on 6 threads
+   * - fifth (final views, mended grid, repair at global route)
+     - 46,837
+     - 18,574
+     - 87 min on 10 threads
+
+What is left is end-of-line keep-out (8,881), shorts (3,466), metal spacing
+(2,855) and end-of-line spacing (2,223), on M2 (8,144), M3 (5,424) and M4
+(3,162). Counted in 20 um squares, they sit where they sat before, in the
+dense logic above the SRAM rows: 2,125 in x 120 to 140 um, y 140 to 160 um,
+and over 1,000 in each of three more squares along y 140 to 180 um. Which of
+the three changes cut the count has not been separated.
+
+The flow's own report on the final database (``make
+build/tonalite_mdu/reports/timing_6_final.txt``, extraction of the routed
+wires) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth pass (sign-off)
+     - fifth pass (flow report)
+   * - setup, every mode
+     - -1,204 ps, crossbar ``u_port_xp`` to ``u_port_ym``
+     - -811.7 ps, ``u_port_xm/cfg_table_addr[3]``
+   * - setup TNS
+     - -301.6 ns
+     - -8.7 ns
+   * - hold, every mode
+     - -75.7 ps at FF
+     - -87.0 ps
+   * - SLVT share
+     - 0.7%
+     - 5.5%
+
+The worst paths now run from the configuration registers in the centre to
+the far partitions (``u_port_xm`` and ``u_port_ym``), whose wires the
+router detoured around the congested squares: -244.8 ps after the repair at
+global route, -811.7 ps once routed.
+
+.. image:: pictures/tonalite_mdu_fifth_final.png
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/tonalite_mdu.toml --record -j 8`` on the final
+database took 4,919 s (runs/signoff/tonalite_mdu-fifth.txt, figures in
+runs/signoff.csv). 20 checks pass, macros among them now that the top is
+built on the routed partitions' own LEFs (macros failed only on its stale
+pending row, since removed). Against the fourth pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fourth pass (6c2cd53)
+     - fifth pass
+   * - slack, setup at SS
+     - -1,204 ps on 4,089 endpoints (301.6 ns)
+     - -811.3 ps on 196 (8.4 ns), ``cfg_table_addr[3]`` to ``u_port_xm``
+   * - slack, hold
+     - -75.7 ps at FF on 1,922
+     - -68.0 ps at FF on 1,226 (input SRAM write data), -44.3 ps at SS on
+       1,049 link outputs
+   * - electrical
+     - 2,710 slew and 23 capacitance misses at SS
+     - 831 slew and 1 capacitance miss
+   * - clocks, port skew on ``clk``
+     - 84.0 ps
+     - 58.4 ps (``u_deposit.dep_credit_vc_q[0]``)
+   * - lvs
+     - 847 shorts
+     - 833 shorts
+   * - drc
+     - M4.S.2 2,307, M5.S.2 993, M4.AUX.3 654
+     - M4.S.2 430, M4.AUX.3 356, M4.S.1 326, M5.S.2 122
+   * - ir
+     - 79.6% (VDD)
+     - 7.94% (VDD), 7.49% (VSS), at the partitions' single feed points
+   * - macros
+     - 12 LEF differences a partition
+     - passes
+
+The LVS shorts barely fell while the router's count fell by two thirds:
+the shorts that are left lie in the same squares above the SRAM rows.
+
 Clock stage: SRAM clocks against their launching registers
 ----------------------------------------------------------
 

@@ -11,10 +11,10 @@ hardened port partitions (`mdu_port_ew` twice, `mdu_port_ns` twice) in a pinwhee
 violation and ran through the whole `signoff run` with `--record`. Every netlist check now passes on both, the
 netlist-to-RTL comparison and port buffers included, and `mdu_port_ew` meets port skew. Both levels stand open on
 slack, slew and IR only. The recorded runs end SIGNOFF FAIL only on the pending rows that they made stale (since
-removed). The top, clocked on views of the partitions' clock stage, now has a routed database and a GDS for the first
-time, but its detailed route was bounded to two rounds and leaves 62,638 violations. Its recorded sign-off run
-passes 20 checks and stands open on slack, clocks, slew, LVS, IR, macros, routing and DRC, all but the last two
-figures of a route that the router left unfinished. The table gives each target's latest measured
+removed). The top, now built on the routed partitions' own views with its grid mended, has a routed database and a GDS
+(fifth pass), but its detailed route was bounded to two rounds and leaves 18,574 violations (62,638 in the fourth
+pass). Its recorded sign-off run passes 20 checks and stands open on slack, clocks, slew, LVS, IR, routing and DRC,
+most of them figures of a route that the router left unfinished. The table gives each target's latest measured
 figure and the run that made it. Every figure that involves the SRAMs rests on their abstract models and is an
 estimate.
 
@@ -22,20 +22,20 @@ estimate.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew`: -5.1 ps on 7 of 9,806 endpoints (class-table SRAM to `entry_route`); `mdu_port_ns`: -48.9 ps on 9 (`in_flit_q` to `entry_class`) and -84.3 ps on 9 outputs (`xb_out_flit[184]`); top after its clock stage: +0.1 ps on the flow SDC, on views of the partitions' clock stage | sign-off of both partitions, fourth pass (9a27439, runs/partition-fourth-pass.rst); top clock stage (6c2cd53, runs/top-fourth-pass.rst) | open in both partitions; the top not yet routed |
-| hold at FF, every mode | 8 ps uncertainty | `mdu_port_ew`: met at every corner, +6.8 ps at worst; `mdu_port_ns`: -2.8 ps on 2 endpoints at FF (input SRAM write data); top clock stage: -83.2 ps left at its cap of 4,511 hold buffers | sign-off of both partitions, fourth pass; top clock stage (6c2cd53) | met in `mdu_port_ew`; open in `mdu_port_ns` and at the top |
+| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew`: -5.1 ps on 7 of 9,806 endpoints (class-table SRAM to `entry_route`); `mdu_port_ns`: -48.9 ps on 9 (`in_flit_q` to `entry_class`) and -84.3 ps on 9 outputs (`xb_out_flit[184]`); routed top: -811.3 ps on 196 of 16,811 endpoints (configuration registers to `u_port_xm`, a detoured wire; -1,204 ps on 4,089 in the fourth pass) | sign-off of both partitions, fourth pass (9a27439, runs/partition-fourth-pass.rst); sign-off of the routed top, fifth pass (route of 6f405d1, runs/top-fifth-pass.rst) | open at every level |
+| hold at FF, every mode | 8 ps uncertainty | `mdu_port_ew`: met at every corner, +6.8 ps at worst; `mdu_port_ns`: -2.8 ps on 2 endpoints at FF (input SRAM write data); routed top: -68.0 ps at FF on 1,226 endpoints (input SRAM write data), and -44.3 ps at SS on 1,049 link outputs; a clock stage that clocks the SRAMs ahead of their write data cuts the hold left at the buffer cap from -28.4 to -9.2 ns of TNS (not yet routed) | sign-off of both partitions, fourth pass; sign-off of the routed top, fifth pass; clock stage of f1b97be on its placement (runs/top-fifth-pass.rst) | met in `mdu_port_ew`; open in `mdu_port_ns` and at the top |
 | fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | capture and shift setup at SS: `mdu_port_ew` met (+8.5 ps), `mdu_port_ns` registers met (+19.5 ps) and -96.4 ps on 12 outputs; top: each scan clock padded to `clk`'s arrival at its partition within 12 ps, and every pin in test timed from `scan_clk_top` | sign-off of both partitions, fourth pass; top clock stage (6c2cd53) | open on `mdu_port_ns`'s outputs |
 | throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check, commit da8823e | met in RTL simulation |
 | head latency | at most 10 cycles | 6 cycles, STAGE_DEPTH 1 | sign-off bench check, commit da8823e | met in RTL simulation |
-| cells per level | at most 38,000 | `mdu_port_ew` 30,387 and `mdu_port_ns` 30,007 routed (fourth pass); top 44,500 after its clock stage (with 4,511 hold buffers and the tie cells) | runs/partition-fourth-pass.rst; runs/top-fourth-pass.rst | met in the partitions; over the ceiling at the top |
-| whole design | about 95,000 instances | about 165,300 standard cells (`mdu_port_ew` 30,387 and `mdu_port_ns` 30,007 after routing, twice each, and the top's 44,500 after its clock stage; taps and fill aside); 119,100 at synthesis | runs/partition-fourth-pass.rst, runs/top-fourth-pass.rst, runs/first-synthesis.rst | open: about 74% above the plan |
+| cells per level | at most 38,000 | `mdu_port_ew` 30,387 and `mdu_port_ns` 30,007 routed (fourth pass); top 45,348 routed (fifth pass, with 4,537 hold buffers and the tie cells) | runs/partition-fourth-pass.rst; runs/top-fifth-pass.rst | met in the partitions; over the ceiling at the top |
+| whole design | about 95,000 instances | about 166,100 standard cells (`mdu_port_ew` 30,387 and `mdu_port_ns` 30,007 after routing, twice each, and the top's 45,348 after routing; taps, decaps and fill aside); 119,100 at synthesis | runs/partition-fourth-pass.rst, runs/top-fifth-pass.rst, runs/first-synthesis.rst | open: about 75% above the plan |
 | scan | 8 chains a level, at most 900 flops | 8 chains of at most 558 flops in each partition, 8 of at most 681 at the top; `make scan-shift` flushes all 40 chains of the whole block (23,283 flops) | runs/first-pass.rst | met on the placed top and `mdu_port_ew` with the routed `mdu_port_ns` |
-| Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 7.2% and `mdu_port_ns` 3.7% routed (fourth pass); top 0.7% after its clock stage | runs/partition-fourth-pass.rst | met |
+| Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 7.2% and `mdu_port_ns` 3.7% routed (fourth pass); top 5.5% routed (fifth pass) | runs/partition-fourth-pass.rst; runs/top-fifth-pass.rst | met |
 | partition utilization | 56% at floorplan | 56.4% (176.31 x 52.38 um, both levels) | `scripts/check_targets.tcl` | met |
-| top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; the routed top of the fourth pass (6c2cd53) leaves 62,638 router violations after two bounded rounds |
-| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ns` 0.85% VDD, 1.09% VSS, beside the class-table SRAM's clock driver; `mdu_port_ew` VDD within 0.8%, VSS 1.03% at an input SRAM's clock driver (fourth pass) | sign-off of both partitions, fourth pass | open |
+| top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; the routed top of the fifth pass leaves 18,574 router violations after two bounded rounds (62,638 in the fourth) |
+| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ns` 0.85% VDD, 1.09% VSS, beside the class-table SRAM's clock driver; `mdu_port_ew` VDD within 0.8%, VSS 1.03% at an input SRAM's clock driver (fourth pass); routed top 7.94% VDD, 7.49% VSS at the partitions' single feed points (fifth pass, mended grid; 79.6% before) | sign-off of both partitions, fourth pass; sign-off of the routed top, fifth pass | open |
 | static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.508% VDD, 0.579% VSS and `mdu_port_ns` 0.984%, 1.171% (routed, fourth pass), top 5.32%, 4.97% (placed, with the M7 straps over `u_port_ym` restored; 52.9% before), all on the top's shift activity | `make shift-ir` on the placed top of bd82b6e (runs/top-fourth-pass.rst) | open on `mdu_port_ns`'s VSS and at the top: each partition's window power enters the top's grid at a single node |
-| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` (fourth pass, recorded): 22 checks pass; open: IR (VSS 1.03%), slack and slew. `mdu_port_ns` (fourth pass, recorded): 24 pass; open: IR (1.09%), slack (with 2 hold endpoints) and slew. Each run's failures are its own stale pending rows (rtl on both, clocks on `mdu_port_ew`), since removed. The routed top (6c2cd53, 62,638 router violations left) ran the whole `signoff run` with `--record` (7,495 s at `-j 4`, runs/signoff/tonalite_mdu-fourth-recorded.txt): 20 checks pass, structure too once its AHB allowances were listed, and crossings once `related_clocks` was moved out of the `[vars]` table where it had been ignored (6f405d1); open: slack (-1.204 ns setup, -75.7 ps hold), clocks (port skew 84.0 ps, clock slew 65.5 ps at TT), slew, LVS (847 shorts), IR (79.6% on the old grid), macros (LEFs of the clock stage), routing and DRC (the router's faults), and levels | runs/signoff/mdu_port_ew-fourth.txt, runs/signoff/mdu_port_ns-fourth.txt, runs/signoff/tonalite_mdu-fourth-recorded.txt, runs/signoff/tonalite_mdu-crossings-fix.txt, runs/signoff.csv | open |
+| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` (fourth pass, recorded): 22 checks pass; open: IR (VSS 1.03%), slack and slew. `mdu_port_ns` (fourth pass, recorded): 24 pass; open: IR (1.09%), slack (with 2 hold endpoints) and slew. Each run's failures are its own stale pending rows (rtl on both, clocks on `mdu_port_ew`), since removed. The routed top of the fifth pass (clock stage of bd82b6e, route of 6f405d1, 18,574 router violations left; recorded): 20 checks pass, macros and crossings among them; open: slack (-811.3 ps setup, -68.0 ps hold at FF), clocks (port skew 58.4 ps, clock slew 65.7 ps at TT), slew (831 pins), LVS (833 shorts), IR (7.94%), routing and DRC (the router's faults), and levels | runs/signoff/mdu_port_ew-fourth.txt, runs/signoff/mdu_port_ns-fourth.txt, runs/signoff/tonalite_mdu-fifth.txt (fourth pass: runs/signoff/tonalite_mdu-fourth-recorded.txt), runs/signoff.csv | open |
 
 Function is checked by the ten runs of the top-level testbench, which pass at every level with 100% of lines and
 branches covered (sign-off's bench and coverage checks; for the partitions in their fourth pass at 9a27439, for the
@@ -50,16 +50,22 @@ can reach them, and they stay listed. The main open items are:
   `mdu_port_ew` misses by 5.1 ps on the class-table SRAM's read path. Both have slew misses (55 and 10 pins at SS)
   and IR drop over 0.8% beside an SRAM clock driver (runs/partition-fourth-pass.rst). The ECO stage that would
   mend the timing on routed parasitics does not yet route, so it is off by default (runs/partition-eco.rst).
-- The top's hold repair stops at its cap of 4,511 buffers with -83.2 ps left, mostly at the input SRAMs' write
-  data and on scan paths, and the top holds 44,500 cells against its ceiling of 38,000 (runs/top-fourth-pass.rst).
-- The top's detailed route, bounded to two rounds, left 175,314 violations after the first (116 minutes at 6
-  threads) and 62,638 after the second, most of them shorts and end-of-line faults on M2 to M6 in the dense
-  logic at the top of the centre (y = 140 to 180 um). That logic area needs room or fewer cells before the route
-  can close (runs/top-fourth-pass.rst).
+- The top's hold repair stops at its cap of about 4,500 buffers, mostly at the input SRAMs' write data and on
+  scan paths, and the top holds 45,348 cells against its ceiling of 38,000. A clock stage that moves each SRAM's
+  driver up the register tree, so that the SRAM is clocked ahead of its write data, cut the hold TNS left at the
+  cap from -28.4 to -9.2 ns on this pass's placement; it is committed (f1b97be) but not yet routed
+  (runs/top-fifth-pass.rst).
+- The top's detailed route, bounded to two rounds, leaves 18,574 violations in the fifth pass (46,837 after the
+  first round; 62,638 in the fourth pass), end-of-line, spacing faults and shorts on M2 to M4 in the dense logic
+  above the SRAM rows (y = 140 to 180 um). That logic area needs room or fewer cells before the route can close,
+  and the router's detours there turn the configuration wires to `u_port_xm` and `u_port_ym` into the worst setup
+  paths (-811.3 ps) (runs/top-fifth-pass.rst).
 - The top's grid over `u_port_ym` had lost its M7 straps to the local port's pins. With the fix (18cd776,
   runs/top-local-port-straps.rst) the top's shift IR fell from 52.9% to 5.3% on a placed top, still over its 2%,
-  and `mdu_port_ns` now fails shift IR on VSS (1.171%). The routed top of the fourth pass predates the fix.
-- Flat timing across the levels on the routed top of the fourth pass (`make flat-timing`, runs/flat-timing-fourth.txt)
+  and `mdu_port_ns` now fails shift IR on VSS (1.171%). The routed top of the fifth pass has the fix; sign-off's
+  multicast IR on it is 7.94%, worst at the partitions' single feed points.
+- Flat timing across the levels on the routed top of the fourth pass (`make flat-timing`, runs/flat-timing-fourth.txt; not
+  yet run on the fifth)
   fails in every mode: func setup -1,455.7 ps on the crossbar from `u_port_xp` to `u_port_ym`, hold -75.7 ps at FF
   on the input SRAMs' write data, and -102.2 ps in capture and shift into the reset synchronizer's scan input.
 - An input whose multicast flits alternate classes at full rate can still fall behind its table lookups
