@@ -116,17 +116,19 @@ build/%/5_route.odb: build/%/stamps/5_route
 # ECO_PARASITICS may name a folder of sign-off's SPEF of this layout (SS.spef
 # and FF.spef), which the repair then reads in place of an extraction.
 # Without it the routed database is extracted first, in a session apart
-# from the ECO's (see flow/eco.tcl). With ECO=1 the final stage takes the
-# ECO's database in place of the routed one. The ECO's detailed route has
-# not yet finished on a partition, so it is off unless asked for.
+# from the ECO's (see flow/eco.tcl). The repair writes 5_2_eco_placed.odb,
+# and a second session routes it in full, which keeps the router's memory
+# apart from the timing data. With ECO=1 the final stage takes the ECO's
+# database in place of the routed one.
 ECO ?= 0
 ECO_PARASITICS ?=
 build/%/stamps/5_2_eco: build/%/5_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/extract.tcl flow/partition_edits.tcl $(COMMON_TCL) $(FLOW_SDC) build/$*/5_route.odb $(wildcard $(ECO_PARASITICS)/*.spef),$(TOOL_VERSIONS))
+	$(call stamp,flow/eco.tcl flow/eco_route.tcl flow/eco_figures.tcl flow/extract.tcl flow/partition_edits.tcl $(COMMON_TCL) $(FLOW_SDC) build/$*/5_route.odb $(wildcard $(ECO_PARASITICS)/*.spef),$(TOOL_VERSIONS))
 
 build/%/5_2_eco.odb: build/%/stamps/5_2_eco
 	$(if $(ECO_PARASITICS),,$(call run_stage,5_2_eco_extract,SPEF=build/$*/5_2_eco_before.spef $(OPENROAD_RUN) flow/extract.tcl,,build/$*/5_route.odb))
 	$(call run_stage,5_2_eco,ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD_RUN) flow/eco.tcl,$(FLOW_SDC))
+	$(call run_stage,5_2_eco_route,$(OPENROAD_RUN) flow/eco_route.tcl,$(FLOW_SDC))
 
 # Final database, netlist and GDS
 FINAL_SOURCE := $(if $(filter 0,$(ECO)),5_route,5_2_eco)

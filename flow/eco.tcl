@@ -46,18 +46,12 @@ dict for {corner spef} $spefs {
 set ::clock_tree_built 1
 read_constraints
 
-proc figures {label} {
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, slew misses %d, capacitance misses %d" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew $cap]
-}
+source [file dirname [info script]]/eco_figures.tcl
 figures "before the ECO"
 
 # Net footprints
-# A net's footprint is its pins with their cells' masters and places. A net
-# whose footprint changes loses its wires and is routed again.
+# A net's footprint is its pins with their cells' masters and places, so the
+# nets that the ECO touched are those whose footprint changed.
 proc footprints {} {
   set found [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -85,6 +79,9 @@ foreach inst [$block getInsts] {
 # Fill comes out first so that new and resized cells find room. Slew and
 # capacitance come first, then setup and hold at both corners. The repair
 # aims 5 ps above zero, since the new wires are only estimated here.
+# Slew is repaired 10% inside the limit, because a full detailed route moves
+# the slew of a long net by about 10 ps (write_data[17] of input slice 2
+# went from 335 to 345 ps).
 remove_fillers
 set before [footprints]
 global_route -start_incremental
@@ -93,7 +90,7 @@ trunk_gate_drivers 25
 lift_sram_clocks 10
 buffer_ports_by_rule
 
-repair_design
+repair_design -slew_margin 10
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells {ICG* HB*_ASAP7_75t_L}]
@@ -101,7 +98,7 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
 # Legalization of new and resized cells only
 # Every cell that is neither new nor resized is locked while the new ones
-# are legalized, so that the rest of the routing stays valid.
+# are legalized, so that the guides of the other nets stay valid.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -124,85 +121,21 @@ if {$illegal} {
 }
 
 # Wires of the changed nets
+# These lose their wires here. The route session then destroys the wires of
+# every other signal net too, but keeps those of the clock nets, so that the
+# clock tree's latencies stay as they were signed off.
 set after [footprints]
-set reroute [dict create]
+set changed 0
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    dict set reroute $name 1
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
   }
 }
-foreach name [dict keys $reroute] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $reroute] nets to route again"
+puts "ECO: $changed nets changed or moved"
 global_route -end_incremental -congestion_report_file $out/reports/5_2_eco_congestion.rpt
-
-# Guides of the untouched nets
-# The routed database keeps the global route's guides of every net, and the
-# detailed router assigns tracks to each net that has guides, over its own
-# wires (270,000 wires on mdu_port_ew). Only the nets to route again keep
-# their guides, which cut that to 21,000. Note that a net unrouted by the
-# retry below has no guides left.
-set cleared 0
-foreach net [$block getNets] {
-  if {![dict exists $reroute [$net getName]] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "ECO: guides of $cleared routed nets cleared"
 global_connect
-
-# Detailed route and fill, as in the route stage
-# New and resized cells can leave a neighbour's pin without an access point,
-# and the router then stops with DRT-1231 on a net that the ECO never
-# touched. That net loses its wires and the router runs again, up to three
-# times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set stopped [catch {detailed_route -output_drc $out/reports/5_2_eco_drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$stopped} {
-    break
-  }
-  if {$attempt == 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
-    puts "FAIL: detailed routing of $level after the ECO stopped: $message"
-    write_db $out/5_2_eco_failed.odb
-    exit 1
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  puts "ECO: $inst_name/$pin_name has no access point, net [$net getName] routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  puts "FAIL: detailed routing of $level after the ECO leaves $violations violations"
-  write_db $out/5_2_eco_failed.odb
-  exit 1
-}
-set fillers {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  foreach vt {L R SL} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
-
-# Database, then timing on the new wires
-# The database is written ahead of the extraction, which would rewrite its
-# wires, and takes its own name only once the figures are out.
-write_db $out/5_2_eco_unchecked.odb
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_2_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/5_2_eco.spef
-}
-figures "after the ECO"
-file rename -force $out/5_2_eco_unchecked.odb $out/5_2_eco.odb
+write_db $out/5_2_eco_placed.odb

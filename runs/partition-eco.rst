@@ -214,4 +214,131 @@ were not read, since the router writes its report only at the end.
 ``mdu_port_ew`` was not run with the fix. The memory of the stubborn-tile
 passes has to be bounded before the stage can finish on this machine.
 
+Fourth-pass mdu_port_ew
+-----------------------
+
+The stage now routes in full. The repair session ends by writing
+``5_2_eco_placed.odb``, and a second session (``flow/eco_route.tcl``)
+destroys the wires of every signal net, keeps the guides of the route stage
+and of the incremental global route, and runs one detailed route bounded by
+``ROUTE_END_ITERATION`` as the route stage is. It stops with a FAIL line and
+exit 1 when violations remain, writes the database, extracts it and prints
+the figures after the ECO. The incremental route was dropped because each
+of its passes covers every tile, so it costs as much as a pass of the full
+route, and on ``mdu_port_ns`` it stalled at 15 violations and then grew past
+18 GB. Running the router apart from the timing data also keeps the session
+near the route stage's own memory.
+
+Both rounds ran on a copy of the fourth-pass ``5_route.odb`` (9a27439) at 4
+threads. The flow's extraction gave exactly sign-off's figures before the
+ECO (setup -5.1 ps and TNS -27.6 ps on 7 endpoints, hold +6.8 ps, 10 slew
+misses). In both rounds the SRAM step clocked the class table 37.6 ps
+earlier (read slack -5.1 ps, write slack 101.0 ps), after which setup repair
+found nothing to do, and hold repair found no miss.
+
+In the first round the repair resized two inverters (the clock mux's
+``u_select_invert`` and ``_28989_``, INVx1 to INVx2), so 6 nets changed, and
+every clock net was routed again along with the signal nets. The router
+read 12,627, 3,655, 3,378, 178, 12, 7, 1, 1 and 0 violations, as the route
+stage had, in 82 minutes at a peak of 10.2 GB. Sign-off on its final
+database read::
+
+    PASS  routing      6 of 6 items passed, 299 s
+    fail slew/func/SS: 5 pins over; worst _23593_/A 0.3453 ns (at most 0.32), _27401_/A 0.3452 ns (at most 0.32)
+    fail hold/func/FF: -0.004895 ns (at least 0), u_port.u_input.gen_head[1].gen_present.payload_q[54]$_DFF_P_/QN to u_port.u_input.gen_head[0].gen_present.payload_q[54]$_DFF_P_/SI; 6 of 9806 endpoints miss, by 0.01294 ns in all
+
+with the same lines in capture and shift, and setup met (+8.0 ps in func at
+SS). The hold miss comes from the new clock wires. On the same path the
+launching register's clock arrived at 178.9 ps before and at 164.9 ps after,
+while its data delay stayed at 43.8 ps. The slew miss is
+``write_data[17]`` of input slice 2, a flop that drives four loads. It read
+335 ps before, and ``repair_design`` counted it as repaired without a
+change, and the new route took it to 345 ps.
+
+The second round therefore keeps the wires of the clock nets that the ECO
+did not change (472 nets), and ``repair_design`` works 10% inside the slew
+limit, which repairs 13 nets with 3 resizes and 5 buffers. The router read
+13,890, 2,300, 1,446, 156, 13, 7 and 0 violations in 87 minutes at a peak
+of 10.1 GB, and the flow's figures after the ECO read::
+
+    after the ECO: setup WNS 5.7 ps, TNS 0.0 ps, hold WNS -5.9 ps, slew misses 0, capacitance misses 0, 30392 cells, SLVT 7.18%
+
+The slew misses are gone, but the same scan hop misses hold by 5.9 ps at
+FF. With its clock wires kept, the launching register's clock still moved
+from 178.9 to 170.5 ps and the capturing one's from 214.3 to 219.0 ps, so
+the clock nets change with the signal wires around them. The two registers
+were clocked 35.4 ps apart before the ECO and 48.5 ps after, and this hop
+had 7.9 ps of hold to spare before. Two more hops miss in the flow's view
+(``gen_head[2]`` payload bit 57 at -3.5 ps and ``gen_head[1]`` bit 139 at
+-0.5 ps). Sign-off read::
+
+    PASS  routing      6 of 6 items passed, 402 s
+    FAIL  electrical   19 of 20 items passed, 504 s
+            fail pending/*: nothing fails under the pending row mdu_port_ew:electrical: remove the row
+    fail hold/func/FF: -0.005898 ns (at least 0), u_port.u_input.gen_head[1].gen_present.payload_q[54]$_DFF_P_/QN to u_port.u_input.gen_head[0].gen_present.payload_q[54]$_DFF_P_/SI; 3 of 9806 endpoints miss, by 0.009844 ns in all
+
+with the same hold lines in capture and shift, so every electrical item
+passes and hold is the one miss left. The next round should repair hold with
+a margin above the 14 ps by which a new route moved these clocks, which adds
+a few buffers on those scan hops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - first round
+     - second round
+   * - setup, flow, worst and total
+     - -5.1 ps, -27.6 ps
+     - +5.8 ps, 0
+     - +5.7 ps, 0
+   * - hold, flow
+     - +6.8 ps
+     - -4.9 ps
+     - -5.9 ps
+   * - slew misses, flow
+     - 10
+     - 5
+     - 0
+   * - SLVT share
+     - 7.18%
+     - 7.18%
+     - 7.18%
+   * - nets changed by the repair
+     - 
+     - 6
+     - 18
+   * - router violations by pass
+     - 
+     - 12,627 to 0 in 9 passes
+     - 13,890 to 0 in 7 passes
+   * - stage run time, peak memory
+     - 
+     - 97 min, 10.5 GB
+     - 102 min, 10.3 GB
+   * - sign-off slack
+     - setup -5.1 ps on 7 endpoints
+     - setup met, hold -4.9 ps on 6 (FF)
+     - setup met (+11.0 ps in func at SS), hold -5.9 ps on 3 (FF)
+   * - sign-off slew at SS
+     - 10 pins, worst 0.447 ns
+     - 5 pins, worst 0.345 ns
+     - none (every electrical item passes)
+
+Not checked
+~~~~~~~~~~~
+
+Sign-off ran with ``--only slack,electrical,clocks,routing`` on each
+round's final database. Its clock checks were stopped unfinished in both
+rounds, after 18 and 12 minutes in the audit of func at SS, to keep to the
+time at hand, so port skew and clock slew after the ECO are not known. The
+full route moves the clock arrivals, so they must be read again. Neither
+round's hold figures were seen in the repair session, which works on the
+wires from before the route. IR drop, DRC, LVS and the rest of sign-off
+were not run on the ECO's database. ``signoff/pending`` still describes the
+routed database of the fourth pass, which ``ECO=0`` gives. The route
+session's FAIL on remaining violations, and its FAIL on a net without
+guides, have not yet been seen to fail.
+
 .. _partition-clock-tree.rst: partition-clock-tree.rst

@@ -48,8 +48,10 @@ can reach them, and they stay listed. The main open items are:
 - `mdu_port_ns` misses setup on 9 output bits (-84.3 ps, an INVx1 port driver on a routed wire far longer than
   its estimate) and on 9 `entry_class` registers (-48.9 ps), and hold by 2.8 ps at FF on 2 SRAM write-data pins.
   `mdu_port_ew` misses by 5.1 ps on the class-table SRAM's read path. Both have slew misses (55 and 10 pins at SS)
-  and IR drop over 0.8% beside an SRAM clock driver (runs/partition-fourth-pass.rst). The ECO stage that would
-  mend the timing on routed parasitics does not yet route, so it is off by default (runs/partition-eco.rst).
+  and IR drop over 0.8% beside an SRAM clock driver (runs/partition-fourth-pass.rst). The ECO stage now routes
+  in full and finishes with no router violation: on a copy of `mdu_port_ew` it met setup (+11.0 ps) and every
+  slew limit in sign-off, but new clock wires left hold at FF 5.9 ps short on 3 scan hops, so it stays off by
+  default (`ECO=0`; runs/partition-eco.rst).
 - The top's hold repair stops at its cap of about 4,500 buffers, mostly at the input SRAMs' write data and on
   scan paths, and the top holds 45,348 cells against its ceiling of 38,000. A clock stage that moves each SRAM's
   driver up the register tree, so that the SRAM is clocked ahead of its write data, cut the hold TNS left at the
