@@ -197,3 +197,25 @@ path (``cross_rdata[11]`` SI), and setup is still worst on the link input
 ``u_port_xp/rx_valid``. Four input SRAMs (slices 0 to 3) found no feed
 within 40 um that came earlier than their leaf, and stay some 65 ps after
 their write data at FF. This clock stage has not been routed.
+
+The committed clock stage was then taken through global route and its
+repair on 3 threads (6,726 s), to judge it before a detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after global route and repair
+     - clock stage of this pass
+     - committed clock stage (f1b97be)
+   * - congested edges before and after repair
+     - 2, 0
+     - 7, 0
+   * - wire
+     - 1,022,117 um
+     - 1,015,156 um
+   * - setup left, on time
+     - -244.8 ps on 44 endpoints (``u_port_xm/cfg_node_y[4]``)
+     - -100.5 ps on 44 endpoints (``u_port_xp/rx_valid``)
+
+It has not been routed in detail, so its hold and the router's count are
+not known.
