@@ -224,6 +224,17 @@ abstract SRAM models and is an estimate.
      - 175,314 after the first round, 62,638 after the second
      - 44,500
      - 5,605
+   * - `top fifth pass <top-fifth-pass.rst>`_
+     - tonalite_mdu
+     - bd82b6e (clock stage), 6f405d1 (route)
+     - detailed route bounded to two rounds, GDS, full sign-off
+     - -811.3 (sign-off)
+     - -8,380 (sign-off)
+     - -68.0 at FF (sign-off)
+     - 0 after repair
+     - 46,837 after the first round, 18,574 after the second
+     - 45,348
+     - not measured
 
 .. _bench-credit-timing.rst: bench-credit-timing.rst
 .. _top-partition-views.rst: top-partition-views.rst
