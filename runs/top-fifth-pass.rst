@@ -219,3 +219,35 @@ repair on 3 threads (6,726 s), to judge it before a detailed route:
 
 It has not been routed in detail, so its hold and the router's count are
 not known.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the routed top of this pass and the fourth-pass
+partitions (runs/flat-timing-fifth.txt, about 35 minutes on 6 threads)
+fails in every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - func
+     - -1,321.5 (``cfg_table_addr[3]`` to ``u_port_xm``)
+     - -151.9 (``loc_inj_flit[434]`` to input SRAM write data)
+     - -95.1 (``loc_dep_credit_valid``)
+   * - capture
+     - -372.3
+     - -85.9
+     - -72.1
+   * - shift
+     - -372.3
+     - -65.6
+     - -70.2
+
+The worst setup is the same detoured configuration wire that fails the top's
+own sign-off, here 510 ps worse, since the flat netlist sees the
+partition's register behind its input pin. The worst hold is on top-level
+inputs, which the SDC drives from the test controller's budget.

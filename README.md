@@ -66,10 +66,10 @@ can reach them, and they stay listed. The main open items are:
   runs/top-local-port-straps.rst) the top's shift IR fell from 52.9% to 5.3% on a placed top, still over its 2%,
   and `mdu_port_ns` now fails shift IR on VSS (1.171%). The routed top of the fifth pass has the fix; sign-off's
   multicast IR on it is 7.94%, worst at the partitions' single feed points.
-- Flat timing across the levels on the routed top of the fourth pass (`make flat-timing`, runs/flat-timing-fourth.txt; not
-  yet run on the fifth)
-  fails in every mode: func setup -1,455.7 ps on the crossbar from `u_port_xp` to `u_port_ym`, hold -75.7 ps at FF
-  on the input SRAMs' write data, and -102.2 ps in capture and shift into the reset synchronizer's scan input.
+- Flat timing across the levels (`make flat-timing`) fails in every mode. On the routed top of the fifth pass
+  (runs/flat-timing-fifth.txt): func setup -1,321.5 ps on the configuration wire to `u_port_xm`, hold -151.9 ps at SS
+  and -95.1 ps at FF on top-level inputs, capture and shift setup -372.3 ps; on the fourth pass
+  (runs/flat-timing-fourth.txt) func setup was -1,455.7 ps on the crossbar.
 - An input whose multicast flits alternate classes at full rate can still fall behind its table lookups
   (design review R6).
 
