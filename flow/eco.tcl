@@ -82,9 +82,11 @@ foreach inst [$block getInsts] {
 # 10 ps above, since flat timing reads hold inside a block 4 to 6 ps worse
 # than the block alone, and a first round at 5 ps left three scan hops of
 # mdu_port_ew 5.9 ps short at FF.
-# Slew is repaired 10% inside the limit, because a full detailed route moves
-# the slew of a long net by about 10 ps (write_data[17] of input slice 2
-# went from 335 to 345 ps).
+# Slew is repaired 20% inside the limit. The full detailed route after the
+# ECO moves the slew of a long net by about 10 ps (write_data[17] of input
+# slice 2 went from 335 to 345 ps), and with 10% sign-off still read up to
+# 387 ps against 320 on the scan-enable nets of the input unit's clock-gate
+# clones in mdu_port_ns, and 330 ps on 4 pins of mdu_port_ew.
 remove_fillers
 set before [footprints]
 global_route -start_incremental
@@ -93,7 +95,7 @@ trunk_gate_drivers 25
 lift_sram_clocks 10
 buffer_ports_by_rule
 
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells {ICG* HB*_ASAP7_75t_L}]

@@ -113,6 +113,7 @@ proc add_halo_straps {halo reach clearance} {
   # Neighbouring SRAMs can ask for the same pair where their heights meet,
   # and each via is made once.
   set made [dict create]
+  set ::halo_straps_rects {}
   set added 0
   foreach sram $srams {
     lassign $sram name mx0 my0 mx1 my1
@@ -216,7 +217,11 @@ proc add_halo_straps {halo reach clearance} {
                 set via [$box getBlockVia]
               }
               lappend copies [list via $via [expr {$vx + $shift}] $vy [$box getWireShapeType]]
-            } elseif {[$box getTechLayer] eq $m5 && [$box getDY] > [$box getDX]} {
+            } elseif {[$box getTechLayer] eq $m5 && [$box getDY] > [$box getDX]
+                      && [$box xMin] >= $px0 && [$box xMax] <= $px1
+                      && [$box yMin] < $y1 && [$box yMax] > $y0} {
+              # Only the pair's own stripes over this height: an SRAM grid's
+              # stripe at the same x further down is not part of the pair.
               lappend copies [list rect $m5 [expr {[$box xMin] + $shift}] $y0 [expr {[$box xMax] + $shift}] $y1 [$box getWireShapeType]]
             }
           }
@@ -232,6 +237,7 @@ proc add_halo_straps {halo reach clearance} {
           } else {
             lassign $copy kind layer x0 cy0 x1 cy1 type
             odb::dbSBox_create $swire $layer $x0 $cy0 $x1 $cy1 $type
+            lappend ::halo_straps_rects [list $net $x0 $cy0 $x1 $cy1]
           }
           incr shapes
         }
@@ -242,5 +248,53 @@ proc add_halo_straps {halo reach clearance} {
     }
   }
   puts "halo straps: $added pairs added"
+  check_halo_straps $::halo_straps_rects
   return $added
+}
+
+# Each new M5 stripe against every M5 shape of the other supply, vias'
+# enclosures included: an overlap or a gap under the M5 spacing stops the
+# floorplan, since it would be a supply short or a spacing fault in the GDS.
+proc check_halo_straps {rects} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set m5 [$tech findLayer M5]
+  set spacing_db [expr {round(0.072 * [$tech getDbUnitsPerMicron])}]
+  set shapes [dict create VDD {} VSS {}]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set boxes {}
+          $box getViaBoxes boxes
+        } else {
+          set boxes [list $box]
+        }
+        foreach shape $boxes {
+          if {[$shape getTechLayer] eq $m5} {
+            dict lappend shapes $net [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+    }
+  }
+  set faults 0
+  foreach rect $rects {
+    lassign $rect net x0 y0 x1 y1
+    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    foreach shape [dict get $shapes $other] {
+      lassign $shape sx0 sy0 sx1 sy1
+      if {$x0 - $spacing_db < $sx1 && $sx0 < $x1 + $spacing_db && $y0 - $spacing_db < $sy1 && $sy0 < $y1 + $spacing_db} {
+        puts [format "halo straps: %s stripe at x %.3f..%.3f within %.3f um of %s M5 at %.3f..%.3f, y %.3f..%.3f" \
+          $net [halo_straps_um $x0] [halo_straps_um $x1] [halo_straps_um $spacing_db] $other \
+          [halo_straps_um $sx0] [halo_straps_um $sx1] [halo_straps_um $sy0] [halo_straps_um $sy1]]
+        incr faults
+      }
+    }
+  }
+  if {$faults} {
+    puts "FAIL: add_halo_straps: $faults new M5 stripes too close to the other supply"
+    exit 1
+  }
+  puts "halo straps: [llength $rects] new M5 stripes clear of the other supply"
 }
