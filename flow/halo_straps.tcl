@@ -34,8 +34,13 @@ proc add_halo_straps {halo reach clearance} {
   set clearance_db [expr {round($clearance * $dbu)}]
   set spacing_db [expr {round(0.072 * $dbu)}]
 
-  # The core's straps end short of its edge, and the new ones stop two rows
-  # inside it, clear of the edge pins.
+  # A source pair is looked for over the SRAM's height two rows short of the
+  # core's edge, where the core's own stripes stop at different heights. The
+  # copy then runs as far as the source's stripes do, up to the core's edge,
+  # so that the rows between a corner SRAM and the edge get their via stacks
+  # too: stopped two rows short, the pair beside the class table of
+  # mdu_port_ns left the top row's VDD rail to the next core pair, and that
+  # row held the level's worst IR node (0.84% at 17.90, 51.57 um).
   set edge_db [expr {round(0.54 * $dbu)}]
   set core [$block getCoreArea]
 
@@ -119,6 +124,8 @@ proc add_halo_straps {halo reach clearance} {
     lassign $sram name mx0 my0 mx1 my1
     set y0 [expr {max($my0 - $halo_db, [$core yMin] + $edge_db)}]
     set y1 [expr {min($my1 + $halo_db, [$core yMax] - $edge_db)}]
+    set copy0 [expr {max($my0 - $halo_db, [$core yMin])}]
+    set copy1 [expr {min($my1 + $halo_db, [$core yMax])}]
     foreach side {left right} {
       set edge [expr {$side eq "left" ? $mx0 - $halo_db : $mx1 + $halo_db}]
 
@@ -208,7 +215,7 @@ proc add_halo_straps {halo reach clearance} {
               continue
             }
             if {[$box isVia]} {
-              if {$cy < $y0 || $cy > $y1} {
+              if {$cy < $copy0 || $cy > $copy1} {
                 continue
               }
               lassign [$box getViaXY] vx vy
@@ -222,7 +229,8 @@ proc add_halo_straps {halo reach clearance} {
                       && [$box yMin] < $y1 && [$box yMax] > $y0} {
               # Only the pair's own stripes over this height: an SRAM grid's
               # stripe at the same x further down is not part of the pair.
-              lappend copies [list rect $m5 [expr {[$box xMin] + $shift}] $y0 [expr {[$box xMax] + $shift}] $y1 [$box getWireShapeType]]
+              lappend copies [list rect $m5 [expr {[$box xMin] + $shift}] [expr {max($copy0, [$box yMin])}] \
+                [expr {[$box xMax] + $shift}] [expr {min($copy1, [$box yMax])}] [$box getWireShapeType]]
             }
           }
         }
@@ -278,6 +286,19 @@ proc check_halo_straps {rects} {
       }
     }
   }
+  # Pins on M5 count as the other supply of either net
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        if {[$shape getTechLayer] eq $m5} {
+          lappend pins [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  dict lappend shapes VDD {*}$pins
+  dict lappend shapes VSS {*}$pins
   set faults 0
   foreach rect $rects {
     lassign $rect net x0 y0 x1 y1
