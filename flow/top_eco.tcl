@@ -54,13 +54,14 @@ if {$step eq "repair"} {
   }
 
   # Repair
-  # Slew is repaired 10% inside the limit, since a new route moves a long
-  # net's slew by about 10 ps. Setup aims 5 ps above zero on the extracted
+  # Slew is repaired 20% inside the limit, as in the partitions' ECO: a new
+  # route moves a long net's slew by about 10 ps, and sign-off reads slew
+  # above the flow's own extraction. Setup aims 5 ps above zero on the extracted
   # wires, and hold 10 ps, with the link wires kept out as in the clock stage.
   remove_fillers
   set before [footprints]
   global_route -start_incremental
-  repair_design -slew_margin 10
+  repair_design -slew_margin 20
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_timing -setup -setup_margin 5 -repair_tns 100
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
