@@ -651,9 +651,19 @@ foreach root $gate_roots {
   set pin [$root getName]/A
   lappend padding [list $pin clk [expr {[clock_arrival $pin clk] + $gate_gap}]]
 }
-foreach mux [list $router_mux $config_mux] {
-  lappend padding [list $mux/B1 scan_clk_top $mux_target]
-}
+# Fabric registers in test
+# In test both muxes pass scan_clk_top, but the fabric clock's tree below
+# its mux is some 200 ps shorter than the router clock's. A scan hop from a
+# fabric register into a router one, such as the first stage of the AHB-Lite
+# request synchronizer, then missed hold by 190 ps at SS. The fabric mux's
+# scan input is padded by the difference of the two trees, so that both
+# domains' registers see scan_clk_top together. In function the two clocks
+# are asynchronous, and this input is not used.
+set below_router [expr {[mean_clock_arrival clk ss] - $mux_target}]
+set below_fabric [expr {[mean_clock_arrival fab_clk ss] - [clock_arrival $config_mux/A1 fab_clk]}]
+puts [format "trees below the muxes at SS: router %.1f ps, fabric %.1f ps" $below_router $below_fabric]
+lappend padding [list $router_mux/B1 scan_clk_top $mux_target]
+lappend padding [list $config_mux/B1 scan_clk_top [expr {$mux_target + max(0.0, $below_router - $below_fabric)}]]
 
 set gaps {}
 set steps {}
