@@ -130,8 +130,22 @@ build/%/5_2_eco.odb: build/%/stamps/5_2_eco
 	$(call run_stage,5_2_eco,ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD_RUN) flow/eco.tcl,$(FLOW_SDC))
 	$(call run_stage,5_2_eco_route,$(OPENROAD_RUN) flow/eco_route.tcl,$(FLOW_SDC))
 
+# Patch on the ECO's routed database
+# PATCH_PARASITICS names the folder of sign-off's SPEF of the ECO's layout
+# (SS.spef and FF.spef, from a sign-off run on the final stage made with
+# ECO=1). The stage mends the slew and hold misses that sign-off reads there
+# and routes the changed nets alone. With PATCH=1 the final stage takes its
+# database.
+PATCH ?= 0
+PATCH_PARASITICS ?=
+build/%/stamps/5_3_patch: build/%/5_2_eco.odb FORCE
+	$(call stamp,flow/patch.tcl flow/eco_figures.tcl $(COMMON_TCL) $(FLOW_SDC) build/$*/5_2_eco.odb $(wildcard $(PATCH_PARASITICS)/*.spef),$(TOOL_VERSIONS))
+
+build/%/5_3_patch.odb: build/%/stamps/5_3_patch
+	$(call run_stage,5_3_patch,PATCH_PARASITICS=$(PATCH_PARASITICS) $(OPENROAD_RUN) flow/patch.tcl,$(FLOW_SDC))
+
 # Final database, netlist and GDS
-FINAL_SOURCE := $(if $(filter 0,$(ECO)),5_route,5_2_eco)
+FINAL_SOURCE := $(if $(filter 1,$(PATCH)),5_3_patch,$(if $(filter 0,$(ECO)),5_route,5_2_eco))
 build/%/stamps/6_final: build/%/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,flow/final.tcl flow/gds.py $(COMMON_TCL) build/$*/$(FINAL_SOURCE).odb,$(FINAL_SOURCE) $(TOOL_VERSIONS))
 

@@ -1,0 +1,174 @@
+# Patch on the ECO's routed partition: slew and hold repair on sign-off's own
+# parasitics, then a route of the changed nets alone
+#
+# The full ECO reroutes every signal net, and that route leaves a few pins a
+# little past a limit that the ECO had met on its own extraction (a scan hop
+# 5.8 ps short of hold on mdu_port_ew, 13 slew pins on mdu_port_ns). This
+# stage reads sign-off's SPEF of the same layout, so it sees exactly what
+# sign-off saw, mends those pins with a few cells, and routes only the nets
+# that changed, over the wires of all the others.
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/eco_figures.tcl
+load_design $out/5_2_eco.odb
+set block [ord::get_db_block]
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+
+# Pins that the router reported without an access point, from its output
+proc patch_unreachable_pins {} {
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $::patch_log] {
+    set cut [string last / $pin]
+    lappend pins "[string range $pin 0 [expr {$cut - 1}]]/[string range $pin [expr {$cut + 1}] end]"
+  }
+  return [lsort -unique $pins]
+}
+
+# Sign-off's parasitics
+if {![info exists ::env(PATCH_PARASITICS)] || $::env(PATCH_PARASITICS) eq ""} {
+  puts "FAIL: PATCH_PARASITICS must name the folder of sign-off's SPEF of this layout"
+  exit 1
+}
+foreach corner $corners {
+  set spef $::env(PATCH_PARASITICS)/[string toupper $corner].spef
+  if {![file exists $spef]} {
+    puts "FAIL: no parasitics for corner $corner ($spef)"
+    exit 1
+  }
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_constraints
+figures "before the patch"
+
+# Net footprints, as in the ECO
+proc footprints {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+# Slew keeps the ECO's margin of 20%. Hold aims 10 ps above zero, and its
+# buffers are capped at 1% of the cells, since only a few pins are expected.
+remove_fillers
+set before [footprints]
+global_route -start_incremental
+repair_design -slew_margin 20
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 1
+
+# Legalization of new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::teeStringBegin
+set illegal [catch {check_placement -verbose} message]
+utl::teeStringEnd
+if {$illegal} {
+  puts "FAIL: placement of $level after the patch is not legal: $message"
+  exit 1
+}
+
+# Wires of the changed nets
+set after [footprints]
+set changed {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend changed $name
+  }
+}
+puts "patch: [llength $changed] nets changed or moved: [lrange $changed 0 19]"
+global_route -end_incremental
+global_connect
+
+# Detailed route of the changed nets, over the other nets' wires
+# A new cell can take the access point of a neighbour's pin whose net was not
+# changed, and the router then stops with DRT-1231 on that pin. Its net loses
+# its wires too and the route is run again, up to five times.
+set retries 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/reports/5_3_patch_drc.rpt -verbose 1 -droute_end_iter 20} message]
+  set ::patch_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {DRT-1231} $message] || [incr retries] > 5} {
+    puts "FAIL: detailed routing of $level after the patch stopped: $message"
+    exit 1
+  }
+  set pins [patch_unreachable_pins]
+  if {![llength $pins]} {
+    puts "FAIL: detailed routing of $level stopped with DRT-1231, and the pin was not found in the log"
+    exit 1
+  }
+  foreach pin $pins {
+    lassign [split $pin /] inst_name mterm
+    set inst [$block findInst $inst_name]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $mterm] getNet]}]
+    if {$net eq "NULL"} {
+      puts "FAIL: DRT-1231 names $pin, which is not a connected pin"
+      exit 1
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "patch: $pin had no access point; net [$net getName] is routed again"
+  }
+}
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  puts "FAIL: detailed routing of $level after the patch leaves $violations violations"
+  write_db $out/5_3_patch_failed.odb
+  exit 1
+}
+puts "patch: detailed routing of $level leaves 0 violations"
+
+# Fill, as in the route stage
+set fillers {}
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach vt {L R SL} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+utl::teeStringBegin
+set illegal [catch {check_placement -verbose} message]
+utl::teeStringEnd
+if {$illegal} {
+  puts "FAIL: placement of $level after the patch's fill is not legal: $message"
+  exit 1
+}
+write_db $out/5_3_patch.odb
