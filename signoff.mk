@@ -21,11 +21,18 @@ define signoff_item
 endef
 
 # Builds
-# Partitions to GDS with their views at every corner, then the top on them.
+# Partitions to GDS through the ECO, then sign-off's extraction of that
+# layout, on which the patch stage mends the last slew and hold misses, and
+# the final stage and views again. The top then goes to GDS on those views,
+# through its own ECO.
 .PHONY: signoff-build
 signoff-build:
-	$(MAKE) --no-print-directory final-ns final-ew
-	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory final-ns final-ew ECO=1
+	signoff run signoff/mdu_port_ns.toml --only parasitics --out $(SIGNOFF_OUT)/eco-mdu_port_ns
+	signoff run signoff/mdu_port_ew.toml --only parasitics --out $(SIGNOFF_OUT)/eco-mdu_port_ew
+	$(MAKE) --no-print-directory final-ns ECO=1 PATCH=1 PATCH_PARASITICS=$(SIGNOFF_OUT)/eco-mdu_port_ns/parasitics
+	$(MAKE) --no-print-directory final-ew ECO=1 PATCH=1 PATCH_PARASITICS=$(SIGNOFF_OUT)/eco-mdu_port_ew/parasitics
+	$(MAKE) --no-print-directory final-top TOP_ECO=1
 
 # The command at every level
 # A partition's run comes before the top's, whose check 'levels' reads them.

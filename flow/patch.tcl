@@ -71,6 +71,55 @@ remove_fillers
 set before [footprints]
 global_route -start_incremental
 repair_design -slew_margin 20
+
+# Slew that repair_design leaves
+# repair_design buffers a long net along its placement estimate, and left
+# two nets of mdu_port_ns as they were: the port buffer of scan_in[7], which
+# drives the chain's first register 112 um away (414 ps at SS), and a wire
+# buffer that drives 12 loads 60 um away (367 ps). Each net still over its
+# limit gets one buffer midway between its driver and its loads' centre,
+# which then drives every load.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# The nets are gathered first, since a load that is moved onto the new
+# buffer's net would otherwise name that net next.
+set split_nets [dict create]
+foreach pin [slew_violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  dict set split_nets [get_full_name $net] $net
+}
+dict for {name net} $split_nets {
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  if {![llength $loads] || [llength $drivers] != 1} {
+    puts "FAIL: net $name over its slew limit has [llength $drivers] drivers and [llength $loads] loads"
+    exit 1
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lassign [[sta::sta_to_db_pin $drivers] getAvgXY] found x y
+  set mid_x [expr {($x + $sum_x / double([llength $loads])) / 2.0 / $dbu}]
+  set mid_y [expr {($y + $sum_y / double([llength $loads])) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $loads -location [list $mid_x $mid_y] \
+    -buffer_name patch_split -net_name patch_split_net
+  puts [format "patch: net %s split by a buffer at (%.2f, %.2f) um before its %d loads" $name $mid_x $mid_y [llength $loads]]
+}
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 1
 
