@@ -18,8 +18,8 @@ sign-off in `first-pass.rst`_, the second pass of the partitions in
 of the partitions and the top in `partition-fourth-pass.rst`_ and
 `top-fourth-pass.rst`_, the top's fifth and sixth passes in
 `top-fifth-pass.rst`_ and `top-sixth-pass.rst`_, the top's grid for static IR, measured on copies of that pass and then
-routed globally, in `top-grid-ir.rst`_, and the fifth pass of the
-partitions in `partition-fifth-pass.rst`_. Slack is at SS with 5% OCV
+routed globally, in `top-grid-ir.rst`_, and the fifth and sixth passes of the
+partitions in `partition-fifth-pass.rst`_ and `partition-sixth-pass.rst`_, and the top's seventh pass in `top-seventh-pass.rst`_. Slack is at SS with 5% OCV
 derates and the setup uncertainty of 26.7 ps; before the clock tree the clocks
 are ideal and the wires estimated, so those figures are not sign-off figures.
 Area is the standard-cell area without taps. Every figure rests on the
@@ -283,6 +283,28 @@ abstract SRAM models and is an estimate.
      - not run
      - not read
      - not measured
+   * - `partition sixth pass <partition-sixth-pass.rst>`_
+     - mdu_port_ew
+     - 982c391 to 82f98e9
+     - GDS after the ECO and the patch, full sign-off
+     - +3.4 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 (router)
+     - 30,226
+     - 3,938
+   * - `partition sixth pass <partition-sixth-pass.rst>`_
+     - mdu_port_ns
+     - 982c391 to 20f1084
+     - GDS after the ECO and the patch, full sign-off
+     - +6.4 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0 (router)
+     - 30,106
+     - 3,919
 
 .. _bench-credit-timing.rst: bench-credit-timing.rst
 .. _top-partition-views.rst: top-partition-views.rst
@@ -305,3 +327,5 @@ abstract SRAM models and is an estimate.
 .. _top-grid-ir.rst: top-grid-ir.rst
 .. _top-sixth-pass.rst: top-sixth-pass.rst
 .. _partition-fifth-pass.rst: partition-fifth-pass.rst
+.. _partition-sixth-pass.rst: partition-sixth-pass.rst
+.. _top-seventh-pass.rst: top-seventh-pass.rst

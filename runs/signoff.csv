@@ -31,18 +31,18 @@ mdu_port_ns,bench_vc1_flits_per_cycle,1
 mdu_port_ns,bench_vc2_flits_per_cycle,1
 mdu_port_ns,bench_workload_end_ns,1901.7
 mdu_port_ns,bench_workload_start_ns,569.7
-mdu_port_ns,cell_area_um2,3918.03
+mdu_port_ns,cell_area_um2,3918.67
 mdu_port_ns,core_area_um2,8989.3
 mdu_port_ns,die_area_um2,9235.12
 mdu_port_ns,excepted_endpoints,0
 mdu_port_ns,exceptions,6
-mdu_port_ns,hold_slack_ns,0.009069
+mdu_port_ns,hold_slack_ns,0.009822
 mdu_port_ns,period_ns,0.8888
-mdu_port_ns,power_mw,67.4214
-mdu_port_ns,setup_slack_ns,0.006344
+mdu_port_ns,power_mw,67.4228
+mdu_port_ns,setup_slack_ns,0.006372
 mdu_port_ns,synth_cells,22456
 mdu_port_ns,timed_endpoints,32760
-mdu_port_ns,wire_length_um,260147
+mdu_port_ns,wire_length_um,260083
 tonalite_mdu,bench_credit_return_cycles,5
 tonalite_mdu,bench_credit_to_send_cycles,5
 tonalite_mdu,bench_head_latency_cycles,6
