@@ -607,9 +607,14 @@ foreach {instance level side} {u_port_xp mdu_port_ew xp u_port_xm mdu_port_ew xm
 set mux_target [clock_arrival $router_mux/A1 clk]
 
 # Gated registers against ungated ones
-# Every eighth register of each kind is sampled. A gate root whose registers
-# come early is padded by the gap, and one whose registers come late is
-# reported.
+# Every eighth register of each kind is sampled, and a gap is reported. The
+# gate roots are not padded: the port budgets count from the register
+# nearest the mean of all registers (535.6 ps at SS), where the gated ones
+# already are (535.6 ps), while padding them up to the ungated ones (577.8
+# ps) put the local input's write-data registers some 40 ps after the
+# reference of loc_inj_flit, and their hold took most of the capped buffers.
+# On clock-tree views, leaving the roots alone took the hold left at the cap
+# from -16.5 ps (-6.0 ns) to -12.6 ps (-1.9 ns), with setup unchanged.
 proc mean_register_arrival {gated clock} {
   set total 0.0
   set count 0
@@ -646,10 +651,6 @@ set gate_gap [expr {$ungated_mean - $gated_mean}]
 puts [format "registers at SS before padding: ungated %.1f ps, gated %.1f ps" $ungated_mean $gated_mean]
 if {$gate_gap < -$balance_tolerance} {
   puts [format "gated registers %.1f ps after the ungated ones" [expr {-$gate_gap}]]
-}
-foreach root $gate_roots {
-  set pin [$root getName]/A
-  lappend padding [list $pin clk [expr {[clock_arrival $pin clk] + $gate_gap}]]
 }
 # Fabric registers in test
 # In test both muxes pass scan_clk_top, but the fabric clock's tree below
