@@ -305,6 +305,17 @@ abstract SRAM models and is an estimate.
      - 0 (router)
      - 30,106
      - 3,919
+   * - `top seventh pass <top-seventh-pass.rst>`_
+     - tonalite_mdu
+     - f303d1e
+     - GDS from the route stage (ECO repair run, not routed), full sign-off
+     - -309.4 (sign-off)
+     - -5,924
+     - -67.4 (sign-off)
+     - 0 after repair
+     - 106 (router)
+     - 44,970
+     - 5,788
 
 .. _bench-credit-timing.rst: bench-credit-timing.rst
 .. _top-partition-views.rst: top-partition-views.rst

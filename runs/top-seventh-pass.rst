@@ -142,3 +142,68 @@ pins, where ``makeBufferedNet`` failed for the driver ``cfg_table_we``;
 hold repair inserted 2,651 buffers and left -54.9 ps (-21.8 ns) on the link
 outputs (``xm_tx_flit[10]``), which the top cannot mend. On the old wires
 159 slew misses were left, and the top then held 48,127 cells.
+
+Sign-off
+--------
+
+``signoff run signoff/tonalite_mdu.toml --record -j 12`` on the final
+database took 1,848 s and ended SIGNOFF OPEN with 22 checks passed
+(runs/signoff/tonalite_mdu-seventh.txt, figures in runs/signoff.csv).
+``levels`` passes for the first time, since both partitions' own runs now
+end SIGNOFF PASS on the same GDS and RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - sixth pass (partial run)
+     - seventh pass
+   * - slack, setup at SS
+     - -255.3 ps on 142
+     - -309.4 ps on 179 (``router_dist_n`` to ``u_port_xm/rst_n``), capture
+       -272.1 ps (``u_port_yp`` to ``u_port_ym`` crossbar)
+   * - slack, hold
+     - -48.3 ps on 1,034 link outputs
+     - -67.4 ps at SS on 385 (scan hops into the local input), -47.2 ps at
+       FF on 521 (``loc_inj_flit`` to input SRAM write data), -55.9 ps on
+       1,011 link outputs
+   * - electrical, slew at SS
+     - 739 pins
+     - 1,039 pins (worst 0.626 ns), 1 capacitance pin
+   * - clocks
+     - not reported
+     - port skew 60.5 ps against 44.4 (13 of 1,066 registers), clock slew
+       101.7 ps at TT on 17 pins
+   * - lvs
+     - 8 shorts
+     - 5 shorts
+   * - routing
+     - not reported
+     - 108 rule markers, shorts on M2 to M7 at the partition edges
+   * - drc
+     - not reported
+     - V8.W.1 1,818 and V8.S.1-2 639 in the grid's M8 to M9 via arrays,
+       M5.AUX.3 6, M5.S.2 4 (125 of 625 windows)
+   * - ir
+     - 7.94% (VDD), 7.49% (VSS), fifth pass's grid
+     - 2.30% (VDD), 2.16% (VSS), grid of 3afe9cf
+   * - levels
+     - fails on the partitions' runs
+     - passes
+
+What is left
+------------
+
+- The top ECO's route step on this database, then its final stage and
+  sign-off: its repair already read 1,254 slew misses and took hold from
+  -67.4 to -54.9 ps on the old wires.
+- The grid's M8 to M9 via arrays, which break the V8 width and spacing
+  rules: ``add_pdn_connect`` there needs a cut pitch.
+- Static IR at 2.30% against 1.6%, now worst at the centre's clock buffers
+  and an input SRAM's clock driver, no longer at the partitions' feeds.
+- The reset and configuration wires to ``u_port_xm`` and the crossbar path
+  from ``u_port_yp`` to ``u_port_ym``.
+- Hold on the link outputs, which only the partitions can mend.
+- The unpadded gate roots (0f5b111), not yet in a full pass.
+
+.. image:: pictures/tonalite_mdu_seventh_final.png

@@ -7,35 +7,32 @@ hardened port partitions (`mdu_port_ew` twice, `mdu_port_ns` twice) in a pinwhee
 
 ![Top level after placement: four partitions in a pinwheel around the centre, which holds the top's logic and its 17 SRAMs](runs/pictures/tonalite_mdu_place.png)
 
-**The design is not signed off.** Both partitions were rebuilt from synthesis (fifth pass, 73ee7ad, with M5
-pairs beside the SRAM halos and the ECO stage) and ran through the whole `signoff run` with `--record`.
-`mdu_port_ew` passes 24 checks and stands open on slew alone (4 pins, 10 ps over). `mdu_port_ns` stands open on
-setup (-2.5 ps on one endpoint), slew (24 pins) and IR (VDD 0.84%), and fails routing and LVS on one VDD to VSS
-short on M5 in the pair added beside its class-table SRAM. The top, built on the routed partitions' own views, has a routed database and a GDS (sixth pass), whose
-detailed route of sixteen rounds leaves 85 violations at the partition edges (18,574 after two rounds in the fifth
-pass). Its sign-off run was cut off half-way by a machine stop: 14 checks had passed, and slack, slew, LVS (8 shorts)
-and IR were open. The last recorded top run is the fifth pass's. The table gives each target's latest measured
-figure and the run that made it. Every figure that involves the SRAMs rests on their abstract models and is an
-estimate.
+**The design is not signed off.** Both partitions are: their sixth pass (982c391 to 20f1084: synthesis to GDS
+through the ECO, then the patch stage on sign-off's own parasitics) ends `signoff run` with SIGNOFF PASS, 27 checks on
+`mdu_port_ew` and 28 on `mdu_port_ns` (runs/partition-sixth-pass.rst). The top's seventh pass, built on their views
+with the clock stage of f303d1e, was routed (106 router violations left after sixteen rounds) and ran the whole
+`signoff run` with `--record`: SIGNOFF OPEN, 22 checks passed, `levels` now among them; slack, clocks, slew, LVS,
+routing, DRC and IR are open (runs/top-seventh-pass.rst). The table gives each target's latest measured figure and the
+run that made it. Every figure that involves the SRAMs rests on their abstract models and is an estimate.
 
 ## Targets and measured results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew`: met (+3.8 ps); `mdu_port_ns`: -2.5 ps on 1 of 9,806 endpoints (`fetch_addr[46]` to `xb_req_valid[1]`); routed top: -255.3 ps on 142 endpoints (`cfg_node_y[4]` to `u_port_xm`) and -131.2 ps on 5 `loc_dep_flit` outputs (-811.3 ps on 196 in the fifth pass) | sign-off of both partitions, fifth pass (73ee7ad, runs/partition-fifth-pass.rst); sign-off of the routed top, sixth pass, cut off before its record (clock stage of f1b97be, route of 6f405d1, runs/top-sixth-pass.rst) | open at every level |
-| hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+7.3 and +9.3 ps, fifth pass); routed top with the clock stage that clocks the SRAMs ahead of their write data: -48.3 ps on 1,034 link outputs and -30.5 ps at SS on 413 endpoints (input SRAM write data) (-68.0 ps at FF on 1,226 in the fifth pass) | sign-off of both partitions, fourth pass; sign-off of the routed top, sixth pass, cut off before its record (runs/top-sixth-pass.rst) | met in both partitions; open at the top |
+| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +3.4 ps and `mdu_port_ns` +6.4 ps; routed top: -309.4 ps on 179 endpoints (`router_dist_n` to `u_port_xm/rst_n`, and the configuration pins of `u_port_xm`), crossbar -272.1 ps in capture (`u_port_yp` to `u_port_ym`), -20.0 ps on 4 `loc_dep_flit` outputs | sign-off of both partitions, sixth pass (20f1084, runs/partition-sixth-pass.rst); sign-off of the routed top, seventh pass (f303d1e, runs/top-seventh-pass.rst) | met in both partitions; open at the top |
+| hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+9.9 and +9.8 ps, sixth pass); routed top: -67.4 ps at SS on 385 endpoints (scan hops into the local input's head registers), -47.2 ps at FF on 521 (`loc_inj_flit` into the input SRAMs' write data), and -55.9 ps on 1,011 link outputs (`u_port_xm/tx_flit[10]` to `xm_tx_flit[10]`) | sign-off of both partitions, sixth pass; sign-off of the routed top, seventh pass | met in both partitions; open at the top |
 | fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | capture and shift setup at SS: `mdu_port_ew` met (+8.5 ps), `mdu_port_ns` registers met (+19.5 ps) and -96.4 ps on 12 outputs; top: each scan clock padded to `clk`'s arrival at its partition within 12 ps, and every pin in test timed from `scan_clk_top` | sign-off of both partitions, fourth pass; top clock stage (6c2cd53) | open on `mdu_port_ns`'s outputs |
 | throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check, commit da8823e | met in RTL simulation |
 | head latency | at most 10 cycles | 6 cycles, STAGE_DEPTH 1 | sign-off bench check, commit da8823e | met in RTL simulation |
-| cells per level | at most 38,000 | `mdu_port_ew` 30,387 and `mdu_port_ns` 30,007 routed (fourth pass); top 45,348 routed (fifth pass, with 4,537 hold buffers and the tie cells) | runs/partition-fourth-pass.rst; runs/top-fifth-pass.rst | met in the partitions; over the ceiling at the top |
-| whole design | about 95,000 instances | about 166,100 standard cells (`mdu_port_ew` 30,387 and `mdu_port_ns` 30,007 after routing, twice each, and the top's 45,348 after routing; taps, decaps and fill aside); 119,100 at synthesis | runs/partition-fourth-pass.rst, runs/top-fifth-pass.rst, runs/first-synthesis.rst | open: about 75% above the plan |
+| cells per level | at most 38,000 | `mdu_port_ew` 30,226 and `mdu_port_ns` 30,106 routed (sixth pass); top 44,970 routed (seventh pass, with 4,504 hold buffers from the clock stage) | runs/partition-sixth-pass.rst; runs/top-seventh-pass.rst | met in the partitions; over the ceiling at the top |
+| whole design | about 95,000 instances | about 165,600 standard cells (`mdu_port_ew` 30,226 and `mdu_port_ns` 30,106 after routing, twice each, and the top's 44,970; taps, decaps and fill aside); 119,100 at synthesis | runs/partition-sixth-pass.rst, runs/top-seventh-pass.rst, runs/first-synthesis.rst | open: about 74% above the plan |
 | scan | 8 chains a level, at most 900 flops | 8 chains of at most 558 flops in each partition, 8 of at most 681 at the top; `make scan-shift` flushes all 40 chains of the whole block (23,283 flops) | runs/first-pass.rst | met on the placed top and `mdu_port_ew` with the routed `mdu_port_ns` |
-| Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 7.2% and `mdu_port_ns` 3.7% routed (fourth pass); top 5.5% routed (fifth pass) | runs/partition-fourth-pass.rst; runs/top-fifth-pass.rst | met |
+| Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 4.7% and `mdu_port_ns` 3.8% routed (sixth pass); top 4.4% routed (seventh pass) | runs/partition-sixth-pass.rst; runs/top-seventh-pass.rst | met |
 | partition utilization | 56% at floorplan | 56.4% (176.31 x 52.38 um, both levels) | `scripts/check_targets.tcl` | met |
-| top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; the routed top of the sixth pass leaves 85 router violations at the partition edges after sixteen rounds |
-| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ew` within 0.8% on both rails; `mdu_port_ns` VDD 0.84% beside the class-table SRAM, VSS within 0.8% (fifth pass); routed top 7.94% VDD, 7.49% VSS at the partitions' single feed points (fifth pass, mended grid; 79.6% before) | sign-off of both partitions, fourth pass; sign-off of the routed top, fifth pass | open |
+| top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; the routed top of the seventh pass leaves 106 router violations at the partition edges after sixteen rounds |
+| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | both partitions within 0.8% on both rails (sixth pass); routed top 2.30% on VDD at the clock buffer `clkbuf_1_0_0_clk` (123.93, 87.75 um) and 2.16% on VSS beside an input SRAM's clock driver, on the grid of 3afe9cf (7.94% on the fifth pass's grid) | sign-off of both partitions, sixth pass; sign-off of the routed top, seventh pass | met in both partitions; open at the top |
 | static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.508% VDD, 0.579% VSS and `mdu_port_ns` 0.984%, 1.171% (routed, fourth pass), top 5.32%, 4.97% (placed, with the M7 straps over `u_port_ym` restored; 52.9% before), all on the top's shift activity | `make shift-ir` on the placed top of bd82b6e (runs/top-fourth-pass.rst) | open on `mdu_port_ns`'s VSS and at the top: each partition's window power enters the top's grid at a single node |
-| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` (fifth pass, recorded): 24 checks pass; open: slew (4 pins); its slack and IR rows went stale and are removed. `mdu_port_ns` (fifth pass, recorded): 23 pass; open: IR (VDD 0.84%), slack (-2.5 ps) and slew (24 pins); failed: routing and LVS (one M5 supply short beside the class-table SRAM). The routed top of the fifth pass (clock stage of bd82b6e, route of 6f405d1, 18,574 router violations left; recorded): 20 checks pass, macros and crossings among them; open: slack (-811.3 ps setup, -68.0 ps hold at FF), clocks (port skew 58.4 ps, clock slew 65.7 ps at TT), slew (831 pins), LVS (833 shorts), IR (7.94%), routing and DRC (the router's faults), and levels The routed top of the sixth pass (85 router violations left): the run was cut off half-way, with slack (-255.3 ps), slew (739 pins at SS), LVS (8 shorts) and IR open among the checks that had reported (runs/top-sixth-pass.rst) | runs/signoff/mdu_port_ew-fifth.txt, runs/signoff/mdu_port_ns-fifth.txt, runs/signoff/tonalite_mdu-fifth.txt (fourth pass: runs/signoff/tonalite_mdu-fourth-recorded.txt), runs/signoff.csv | open |
+| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` and `mdu_port_ns`: SIGNOFF PASS (sixth pass, 27 and 28 checks). Routed top (seventh pass, recorded): SIGNOFF OPEN with 22 checks passed, `levels` among them; open: slack (-309.4 ps setup, -67.4 ps hold), clocks (port skew 60.5 ps, clock slew 101.7 ps at TT), electrical (1,039 slew pins), LVS (5 shorts), routing (106 router violations), DRC (the grid's V8 arrays and router faults) and IR (2.30%) | runs/signoff/mdu_port_ew-sixth.txt, runs/signoff/mdu_port_ns-sixth.txt, runs/signoff/tonalite_mdu-seventh.txt, runs/signoff.csv | partitions signed off; top open |
 
 Function is checked by the ten runs of the top-level testbench, which pass at every level with 100% of lines and
 branches covered (sign-off's bench and coverage checks; for the partitions in their fourth pass at 9a27439, for the
@@ -45,13 +42,13 @@ partition change per-entry writes of the input unit that no flit reaches after a
 unicast entry, and a store and a poisoned tail on one entry in one cycle); an earlier pass found that no bench run
 can reach them, and they stay listed. The main open items are:
 
-- `mdu_port_ns` misses setup on 9 output bits (-84.3 ps, an INVx1 port driver on a routed wire far longer than
-  its estimate) and on 9 `entry_class` registers (-48.9 ps), and hold by 2.8 ps at FF on 2 SRAM write-data pins.
-  `mdu_port_ew` misses by 5.1 ps on the class-table SRAM's read path. Both have slew misses (55 and 10 pins at SS)
-  and IR drop over 0.8% beside an SRAM clock driver (runs/partition-fourth-pass.rst). The ECO stage now routes
-  in full and finishes with no router violation: on a copy of `mdu_port_ew` it met setup (+11.0 ps) and every
-  slew limit in sign-off, but new clock wires left hold at FF 5.9 ps short on 3 scan hops, so it stays off by
-  default (`ECO=0`; runs/partition-eco.rst).
+- Both partitions are signed off. The ECO reroutes every signal net and so left a few pins just past a limit; the
+  patch stage (`PATCH=1`) mends them on sign-off's own SPEF and routes only the changed nets
+  (runs/partition-sixth-pass.rst). Shift IR and flat timing were not run again on these layouts.
+- The top of the seventh pass: the ECO's repair step was run on it (1,254 slew misses, 2,651 hold buffers) but not
+  its route, so its slew, hold and setup are as routed; the grid's M8 to M9 via arrays break V8 width and spacing, and
+  IR is 2.30% against 1.6% (runs/top-seventh-pass.rst). The clock stage's gate roots are no longer padded (0f5b111),
+  which cut the hold left at its cap on clock-tree views, and that is not yet in a full pass.
 - The top's hold repair stops at its cap of about 4,500 buffers, mostly at the input SRAMs' write data and on
   scan paths, and the top holds 45,348 cells against its ceiling of 38,000. A clock stage that moves each SRAM's
   driver up the register tree, so that the SRAM is clocked ahead of its write data, cut the hold TNS left at the
@@ -103,11 +100,12 @@ for `make model` only.
 | `make partitions` | both partitions through placement |
 | `make final-ns`, `make final-ew` | one partition to GDS, with its timing views at SS, TT and FF |
 | `make eco-ns`, `make eco-ew` | a repair round on the routed partition, on its own extraction or on sign-off's SPEF from `ECO_PARASITICS=DIR`; `ECO=1` makes the final stage take its database |
+| `make final-ns ECO=1 PATCH=1 PATCH_PARASITICS=DIR` | the patch stage: slew and hold repair on sign-off's SPEF of the ECO's layout (`DIR` is the `parasitics` folder of a `signoff run` on it), a route of the changed nets alone, then the final stage and views again; the same for `final-ew` |
 | `make place-top`, `make final-top` | the top through placement or to GDS, on the partitions' views; `TOP_ECO=1` puts the top's ECO stage (repair on the extracted routed top, then a route of the changed nets) ahead of the final stage (not yet run) |
 | `make scan-shift`, `make shift-ir` | the scan chain flush and the scan-shift IR analysis of every level |
 | `make ir-maps` | maps of both IR cases in `runs/pictures/`, from sign-off's `ir` check and from `make shift-ir` |
 | `make flat-timing` | timing across the hierarchy in every mode at SS and FF, on each level's newest database |
-| `make signoff` | every level to GDS from the committed files, `signoff run` at every level and the scripts above on the routed databases |
+| `make signoff` | every level to GDS from the committed files (partitions through the ECO, sign-off's extraction and the patch stage; the top through its ECO), `signoff run` at every level and the scripts above on the routed databases |
 
 `make ci` passed all nine items at commit 393c014 from a fresh clone with an empty HOME (and at e288c79 in about 50 minutes with
 `CI_JOBS=2 CI_THREADS=2` on a shared machine). Build products go to `build/`, which is never committed. Keep it a link to a folder outside the checkout if the disk
