@@ -16,6 +16,17 @@ foreach net [$block getNets] {
   }
 }
 
+# Die-margin blockages
+# The route stage blocks the die margins on the layers that run along them
+# (flow/top_route.tcl). They only steer the routers, so they do not go into
+# the final database, DEF or GDS.
+set removed 0
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+  incr removed
+}
+puts "routing blockages removed: $removed"
+
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v

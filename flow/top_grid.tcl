@@ -573,7 +573,12 @@ proc add_far_windows {} {
       }
       set via [lindex [feed_via $m8 [expr {round(2 * $half_width * $dbu)}] [expr {$y1 - $y0}]] 0]
       set via_width [[$via getBBox] getDX]
-      for {set x [expr {$x0 + $via_width / 2}]} {$x + $via_width / 2 <= $x1} {incr x $via_width} {
+      # Abutted arrays put the edge cuts of neighbours 5 nm into each
+      # other (the seventh pass's GDS: 1,818 V8.W.1 and 639 V8.S.1-2 in
+      # these bars), so the arrays stand the generate rule's cut spacing
+      # (0.097 um) apart, rounded up to 0.1 um.
+      set via_step [expr {$via_width + round(0.1 * $dbu)}]
+      for {set x [expr {$x0 + $via_width / 2}]} {$x + $via_width / 2 <= $x1} {incr x $via_step} {
         odb::dbSBox_create $wire $via $x [expr {($y0 + $y1) / 2}] STRIPE
       }
     }

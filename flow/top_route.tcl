@@ -43,7 +43,83 @@ proc overflow_count {report} {
   return [regexp -all {violation type:} $text]
 }
 
+# Die margins
+# Between the die edge and the outer edge of each partition runs a strip
+# 2.16 um wide with no rows in it, which only the link wires cross. With the
+# strip open, the global router took 46 nets of the seventh pass around
+# whole partitions through it, up to 230 um each: the reset and
+# configuration wires from the centre to the far pins of u_port_xm ran out
+# to the die's left edge and back along its top (net22163 to
+# u_port_xm/rst_n, 0.42 ns on its last wire and -309 ps of setup), where no
+# buffer can stand. Each strip therefore gets a barrier every 10 um: a
+# blockage 0.4 um long across the strip's whole width on each layer that
+# runs along it. No wire can then travel along a strip, while the link
+# wires still cross it on their own layer (M4 on the left and right, M5 on
+# the top and bottom) and keep the short jogs that a few of them take
+# between barriers. The blockages stay through the ECO's route and are
+# removed by the final stage.
+proc add_margin_blockages {} {
+  global block
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set reach [expr {round(3.0 * $::dbu)}]
+  set step [expr {round(10.0 * $::dbu)}]
+  set length [expr {round(0.4 * $::dbu)}]
+  set count 0
+  set expected 0
+  foreach inst [$block getInsts] {
+    if {![string match u_port_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    # Strips as direction, the fixed span across the strip, and the range along it
+    set strips {}
+    if {[$box xMin] - [$die xMin] <= $reach} {
+      lappend strips [list VERTICAL [$die xMin] [$box xMin] [$box yMin] [$box yMax]]
+    }
+    if {[$die xMax] - [$box xMax] <= $reach} {
+      lappend strips [list VERTICAL [$box xMax] [$die xMax] [$box yMin] [$box yMax]]
+    }
+    if {[$box yMin] - [$die yMin] <= $reach} {
+      lappend strips [list HORIZONTAL [$die yMin] [$box yMin] [$box xMin] [$box xMax]]
+    }
+    if {[$die yMax] - [$box yMax] <= $reach} {
+      lappend strips [list HORIZONTAL [$box yMax] [$die yMax] [$box xMin] [$box xMax]]
+    }
+    foreach strip $strips {
+      lassign $strip direction across0 across1 along0 along1
+      set layers {}
+      foreach name {M2 M3 M4 M5 M6 M7} {
+        set layer [$tech findLayer $name]
+        if {[$layer getDirection] eq $direction} {
+          lappend layers $layer
+        }
+      }
+      set barriers [expr {($along1 - $along0) / $step}]
+      incr expected [expr {[llength $layers] * $barriers}]
+      for {set i 0} {$i < $barriers} {incr i} {
+        set a0 [expr {$along0 + $i * $step + ($step - $length) / 2}]
+        set a1 [expr {$a0 + $length}]
+        foreach layer $layers {
+          if {$direction eq "VERTICAL"} {
+            odb::dbObstruction_create $block $layer $across0 $a0 $across1 $a1
+          } else {
+            odb::dbObstruction_create $block $layer $a0 $across0 $a1 $across1
+          }
+          incr count
+        }
+      }
+    }
+  }
+  puts "die margins: $count routing blockages"
+  if {$count == 0 || $count != $expected || $count < 24} {
+    puts "FAIL: die margins got $count routing blockages, expected $expected on eight strips"
+    exit 1
+  }
+}
+
 if {$step eq "global"} {
+  add_margin_blockages
   # Global route
   # The local port's M7 strips get their access points at the centre's edge
   # before the router connects them.
