@@ -25,14 +25,21 @@ endef
 # layout, on which the patch stage mends the last slew and hold misses, and
 # the final stage and views again. The top then goes to GDS on those views,
 # through its own ECO.
+# The routers repeat exactly only at a fixed thread count, so each build
+# runs at the count of its recorded run (runs/partition-sixth-pass.rst and
+# the top's pass records): the partitions at 7 threads, their patch at 4,
+# the top at 12 with 16 rounds of detailed routing.
+SIGNOFF_THREADS := 7
+SIGNOFF_PATCH_THREADS := 4
+SIGNOFF_TOP := TOP_ECO=1 TOP_THREADS=12 TOP_ROUTE_ROUNDS=16
 .PHONY: signoff-build
 signoff-build:
-	$(MAKE) --no-print-directory final-ns final-ew ECO=1
+	$(MAKE) --no-print-directory final-ns final-ew ECO=1 THREADS=$(SIGNOFF_THREADS)
 	signoff run signoff/mdu_port_ns.toml --only parasitics --out $(SIGNOFF_OUT)/eco-mdu_port_ns
 	signoff run signoff/mdu_port_ew.toml --only parasitics --out $(SIGNOFF_OUT)/eco-mdu_port_ew
-	$(MAKE) --no-print-directory final-ns ECO=1 PATCH=1 PATCH_PARASITICS=$(SIGNOFF_OUT)/eco-mdu_port_ns/parasitics
-	$(MAKE) --no-print-directory final-ew ECO=1 PATCH=1 PATCH_PARASITICS=$(SIGNOFF_OUT)/eco-mdu_port_ew/parasitics
-	$(MAKE) --no-print-directory final-top TOP_ECO=1
+	$(MAKE) --no-print-directory final-ns ECO=1 THREADS=$(SIGNOFF_PATCH_THREADS) PATCH=1 PATCH_PARASITICS=$(SIGNOFF_OUT)/eco-mdu_port_ns/parasitics
+	$(MAKE) --no-print-directory final-ew ECO=1 THREADS=$(SIGNOFF_PATCH_THREADS) PATCH=1 PATCH_PARASITICS=$(SIGNOFF_OUT)/eco-mdu_port_ew/parasitics
+	$(MAKE) --no-print-directory final-top $(SIGNOFF_TOP)
 
 # The command at every level
 # A partition's run comes before the top's, whose check 'levels' reads them.

@@ -131,8 +131,50 @@ if {[llength $unguided]} {
 # Every other net keeps its wires. The router lays the changed nets and
 # works on the violations that the route stage left, for at most
 # TOP_ECO_ROUNDS rounds; what is left stays in the database and its report.
-detailed_route -output_drc $out/reports/5_2_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(TOP_ECO_ROUNDS) -drc_report_iter_step 1
+# A new cell can take the access point of a neighbour's pin whose net was
+# not changed, and the router then stops with DRT-1231 on that pin, as it
+# did in the partitions' patch stage (flow/patch.tcl). That net loses its
+# wires too and the route is run again, up to five times.
+proc eco_unreachable_pins {log} {
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    set cut [string last / $pin]
+    lappend pins [list [string range $pin 0 [expr {$cut - 1}]] [string range $pin [expr {$cut + 1}] end]]
+  }
+  return [lsort -unique $pins]
+}
+set retries 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/reports/5_2_eco_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(TOP_ECO_ROUNDS) -drc_report_iter_step 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {DRT-1231} $message] || [incr retries] > 5} {
+    puts "FAIL: detailed routing of $level after the ECO stopped: $message"
+    exit 1
+  }
+  set pins [eco_unreachable_pins $log]
+  if {![llength $pins]} {
+    puts "FAIL: detailed routing of $level stopped with DRT-1231, and the pin was not found in the log"
+    exit 1
+  }
+  foreach pin $pins {
+    lassign $pin inst_name mterm
+    set inst [$block findInst $inst_name]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $mterm] getNet]}]
+    if {$net eq "NULL"} {
+      puts "FAIL: DRT-1231 names $inst_name/$mterm, which is not a connected pin"
+      exit 1
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: $inst_name/$mterm had no access point; net [$net getName] is routed again"
+  }
+}
 set violations [detailed_route_num_drvs]
 puts "detailed routing of $level after the ECO leaves $violations violations"
 

@@ -564,7 +564,29 @@ proc add_far_windows {} {
       }
     }
     set supply [$block findNet $far_net]
+
+    # M8 to M9 vias that the far net already has, as boxes
+    set existing {}
+    foreach other [$supply getSWires] {
+      foreach shape [$other getWires] {
+        if {[$shape isVia]} {
+          set other_via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+          if {[$other_via getBottomLayer] eq $m8} {
+            lappend existing [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+    }
+
     set wire [odb::dbSWire_create $supply ROUTED]
+    # Arrays stand the generate rule's cut spacing (0.097 um, rounded up to
+    # 0.1 um) apart from each other and from the grid's own arrays where the
+    # far net's M9 straps cross its M8 straps. Abutted or overlapping arrays
+    # put cuts of two arrays into each other (the seventh pass's GDS: 1,818
+    # V8.W.1 and 639 V8.S.1-2 in the windows that sign-off's deck sampled).
+    set cut_gap [expr {round(0.1 * $dbu)}]
+    set bar_vias 0
+    set skipped 0
     foreach row [lsort -unique $rows] {
       lassign $row net y0 y1
       odb::dbSBox_create $wire $m9 $x0 $y0 $x1 $y1 STRIPE
@@ -573,14 +595,30 @@ proc add_far_windows {} {
       }
       set via [lindex [feed_via $m8 [expr {round(2 * $half_width * $dbu)}] [expr {$y1 - $y0}]] 0]
       set via_width [[$via getBBox] getDX]
-      # Abutted arrays put the edge cuts of neighbours 5 nm into each
-      # other (the seventh pass's GDS: 1,818 V8.W.1 and 639 V8.S.1-2 in
-      # these bars), so the arrays stand the generate rule's cut spacing
-      # (0.097 um) apart, rounded up to 0.1 um.
-      set via_step [expr {$via_width + round(0.1 * $dbu)}]
-      for {set x [expr {$x0 + $via_width / 2}]} {$x + $via_width / 2 <= $x1} {incr x $via_step} {
-        odb::dbSBox_create $wire $via $x [expr {($y0 + $y1) / 2}] STRIPE
+      set via_height [[$via getBBox] getDY]
+      set y [expr {($y0 + $y1) / 2}]
+      set vy0 [expr {$y - $via_height / 2 - $cut_gap}]
+      set vy1 [expr {$y + $via_height / 2 + $cut_gap}]
+      for {set x [expr {$x0 + $via_width / 2}]} {$x + $via_width / 2 <= $x1} {incr x [expr {$via_width + $cut_gap}]} {
+        set vx0 [expr {$x - $via_width / 2 - $cut_gap}]
+        set vx1 [expr {$x + $via_width / 2 + $cut_gap}]
+        set clear 1
+        foreach box $existing {
+          lassign $box bx0 by0 bx1 by1
+          if {$bx0 < $vx1 && $bx1 > $vx0 && $by0 < $vy1 && $by1 > $vy0} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} {
+          incr skipped
+          continue
+        }
+        odb::dbSBox_create $wire $via $x $y STRIPE
+        lappend existing [list [expr {$x - $via_width / 2}] [expr {$y - $via_height / 2}] [expr {$x + $via_width / 2}] [expr {$y + $via_height / 2}]]
+        incr bar_vias
       }
     }
+    puts "$name: $bar_vias far-net bar vias, $skipped places left to the grid's own vias"
   }
 }
