@@ -56,8 +56,13 @@ proc overflow_count {report} {
 # runs along it. No wire can then travel along a strip, while the link
 # wires still cross it on their own layer (M4 on the left and right, M5 on
 # the top and bottom) and keep the short jogs that a few of them take
-# between barriers. The blockages stay through the ECO's route and are
-# removed by the final stage.
+# between barriers. The strips along the die's bottom edge stay open: the
+# local port's M7 pins over u_port_ym have no horizontal layer over the
+# partition, so some of their wires must run along that strip, and with
+# barriers there the global router overflowed at 13 of them (loc_dep_flit,
+# loc_inj_credit_valid); the seventh pass's other long runs there were the
+# static test_mode and scan-enable nets. The blockages stay through the
+# ECO's route and are removed by the final stage.
 proc add_margin_blockages {} {
   global block
   set tech [ord::get_db_tech]
@@ -79,9 +84,6 @@ proc add_margin_blockages {} {
     }
     if {[$die xMax] - [$box xMax] <= $reach} {
       lappend strips [list VERTICAL [$box xMax] [$die xMax] [$box yMin] [$box yMax]]
-    }
-    if {[$box yMin] - [$die yMin] <= $reach} {
-      lappend strips [list HORIZONTAL [$die yMin] [$box yMin] [$box xMin] [$box xMax]]
     }
     if {[$die yMax] - [$box yMax] <= $reach} {
       lappend strips [list HORIZONTAL [$box yMax] [$die yMax] [$box xMin] [$box xMax]]
@@ -113,7 +115,7 @@ proc add_margin_blockages {} {
   }
   puts "die margins: $count routing blockages"
   if {$count == 0 || $count != $expected || $count < 24} {
-    puts "FAIL: die margins got $count routing blockages, expected $expected on eight strips"
+    puts "FAIL: die margins got $count routing blockages, expected $expected on six strips"
     exit 1
   }
 }
