@@ -104,7 +104,23 @@ if {$step eq "repair"} {
     }
   }
   puts "ECO: $changed nets changed or moved"
-  global_route -end_incremental -congestion_report_file $out/reports/5_2_eco_congestion.rpt
+  # The incremental route of the changed nets had not ended after 20
+  # minutes on the eighth pass (one thread busy, nothing written), so its
+  # rip-up rounds are bounded as in the route stage (flow/top_route.tcl),
+  # and what congestion is left goes to the detailed router, within the
+  # route stage's allowance of 100 congested edges.
+  set report $out/reports/5_2_eco_congestion.rpt
+  file delete $report
+  global_route -end_incremental -congestion_iterations 3 -allow_congestion -congestion_report_file $report
+  set overflow [expr {[file exists $report] ? [regexp -all {violation type:} [read [set handle [open $report]]]] : 0}]
+  if {[info exists handle]} {
+    close $handle
+  }
+  puts "ECO: incremental global route leaves $overflow congested edges"
+  if {$overflow > 100} {
+    puts "FAIL: the ECO's incremental global route leaves $overflow congested edges (report in $report)"
+    exit 1
+  }
   global_connect
   write_db $out/5_2_eco_placed.odb
   exit
