@@ -9,18 +9,18 @@ mdu_port_ew,bench_vc1_flits_per_cycle,1
 mdu_port_ew,bench_vc2_flits_per_cycle,1
 mdu_port_ew,bench_workload_end_ns,1901.7
 mdu_port_ew,bench_workload_start_ns,569.7
-mdu_port_ew,cell_area_um2,3938.04
+mdu_port_ew,cell_area_um2,3939.14
 mdu_port_ew,core_area_um2,8989.3
 mdu_port_ew,die_area_um2,9235.12
 mdu_port_ew,excepted_endpoints,0
 mdu_port_ew,exceptions,6
-mdu_port_ew,hold_slack_ns,0.009933
+mdu_port_ew,hold_slack_ns,0.009329
 mdu_port_ew,period_ns,0.8888
-mdu_port_ew,power_mw,67.7995
-mdu_port_ew,setup_slack_ns,0.003428
+mdu_port_ew,power_mw,67.8009
+mdu_port_ew,setup_slack_ns,0.003027
 mdu_port_ew,synth_cells,22456
 mdu_port_ew,timed_endpoints,32760
-mdu_port_ew,wire_length_um,272580
+mdu_port_ew,wire_length_um,272313
 mdu_port_ns,bench_credit_return_cycles,5
 mdu_port_ns,bench_credit_to_send_cycles,5
 mdu_port_ns,bench_head_latency_cycles,6
