@@ -73,14 +73,14 @@ run on the present RTL and layouts.
        with the latency of ``clk``.
      - sign-off timing in capture at every level, and the flat timing script
        in capture at SS and FF
-     - open. ``make flat-timing`` on the placed top and ``mdu_port_ew``
-       with the routed ``mdu_port_ns`` (ideal clocks at the placed levels)
-       gives capture setup at SS of +11.5 ps at worst between phases (top to
-       ``u_port_xp``), and eight groups of func paths between levels under
-       the 60 ps margin, the worst -19.3 ps (top to ``u_port_ym``). The
-       top's clock stage pads each scan clock to the arrival of ``clk`` at
-       its partition within 7 ps at SS. Sign-off in capture has run on
-       ``mdu_port_ns`` alone (setup +13.6 ps at SS).
+     - open. ``make flat-timing`` on the routed top of the ninth pass and the
+       rebuilt partitions (commit 97740ad) gives capture setup at SS of
+       -238.4 ps at worst between phases (top to ``u_port_xp``, a crossbar
+       path with 0.9 ns of slew that the ECO stage's repair is meant to
+       mend), and func paths between levels under the 60 ps margin in most
+       groups. The top's clock stage pads each scan clock to the arrival of
+       ``clk`` at its partition within 12 ps at SS. Sign-off in capture on
+       both partitions passes.
    * - R5
      - serious
      - The 16 local-port SRAMs do not fit in the south half of a 114 um
@@ -91,12 +91,12 @@ run on the present RTL and layouts.
        crossbar pins. This sets L - W at about 124 um.
      - the top floorplan script with all macros placed, and the top's
        global-route congestion map
-     - Floorplan passes with all macros placed. Global route of the placed
-       top falls from 3,484 overflowing gcells to 25 (over ``u_port_xm``)
-       with a tenth of each layer held back and the routing grid on the
-       partition edges. After the clock tree and 4,427 hold buffers it
-       overflows on 21,523 gcells (12,119 on M6), so the top has not been
-       routed in detail yet.
+     - open. The floorplan places all 17 SRAMs of the centre, and the routed
+       top of the ninth pass (commit 97740ad) leaves no congested edge after
+       global route and 100 violations after sixteen rounds of detailed
+       route, 70 of them at the partitions' inner edges and 2 over the
+       centre's logic. Its sign-off run fails routing, LVS (4 shorts) and
+       DRC where those violations lie.
    * - R6
      - moderate
      - Under the sustained workload a table write takes the table in one

@@ -99,7 +99,7 @@ build/tonalite_mdu/5_route.odb: build/%/5_route.odb: build/%/stamps/5_route
 TOP_ECO ?= 0
 TOP_ECO_ROUNDS ?= 20
 build/tonalite_mdu/stamps/5_2_eco: build/tonalite_mdu/5_route.odb FORCE
-	$(call stamp,flow/top_eco.tcl flow/top_clock_align.tcl flow/top_extract.tcl flow/top_repair.tcl flow/eco_figures.tcl $(TOP_TCL) $(TOP_SDC_FILES) $(PARTITION_LIBS_SS) $(PARTITION_LIBS_FF) build/tonalite_mdu/5_route.odb,$(TOOL_VERSIONS) rounds $(TOP_ECO_ROUNDS))
+	$(call stamp,flow/top_eco.tcl flow/top_extract.tcl flow/top_repair.tcl flow/eco_figures.tcl $(TOP_TCL) $(TOP_SDC_FILES) $(PARTITION_LIBS_SS) $(PARTITION_LIBS_FF) build/tonalite_mdu/5_route.odb,$(TOOL_VERSIONS) rounds $(TOP_ECO_ROUNDS))
 
 build/tonalite_mdu/5_2_eco.odb: build/%/5_2_eco.odb: build/%/stamps/5_2_eco
 	$(call run_stage,5_2_eco_extract,SPEF=build/$*/5_2_eco_before.spef $(TOP_VIEWS) $(TOP_RUN) flow/top_extract.tcl,,build/$*/5_route.odb)

@@ -2,7 +2,6 @@
 source [file join [file dirname [info script]] top_load.tcl]
 source [file join [file dirname [info script]] top_repair.tcl]
 source [file join [file dirname [info script]] eco_figures.tcl]
-source [file join [file dirname [info script]] top_clock_align.tcl]
 
 set step $::env(ECO_STEP)
 set checkpoint [dict get {repair 5_route route 5_2_eco_placed} $step]
@@ -62,11 +61,6 @@ if {$step eq "repair"} {
   remove_fillers
   set before [footprints]
   global_route -start_incremental
-
-  # Port registers onto earlier clock nets
-  # The moved clock pins have no parasitics until the route below, so the
-  # repair that follows sees their new arrival without the stub.
-  align_port_registers 34.0 32.0
   repair_design -slew_margin 20
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_timing -setup -setup_margin 5 -repair_tns 100

@@ -19,7 +19,9 @@ of the partitions and the top in `partition-fourth-pass.rst`_ and
 `top-fourth-pass.rst`_, the top's fifth and sixth passes in
 `top-fifth-pass.rst`_ and `top-sixth-pass.rst`_, the top's grid for static IR, measured on copies of that pass and then
 routed globally, in `top-grid-ir.rst`_, and the fifth and sixth passes of the
-partitions in `partition-fifth-pass.rst`_ and `partition-sixth-pass.rst`_, and the top's seventh pass in `top-seventh-pass.rst`_. Slack is at SS with 5% OCV
+partitions in `partition-fifth-pass.rst`_ and `partition-sixth-pass.rst`_, the top's seventh and eighth passes in `top-seventh-pass.rst`_ and
+`top-eighth-pass.rst`_, and the ninth pass, with every level rebuilt, in
+`top-ninth-pass.rst`_. Slack is at SS with 5% OCV
 derates and the setup uncertainty of 26.7 ps; before the clock tree the clocks
 are ideal and the wires estimated, so those figures are not sign-off figures.
 Area is the standard-cell area without taps. Every figure rests on the
@@ -316,6 +318,28 @@ abstract SRAM models and is an estimate.
      - 106 (router)
      - 44,970
      - 5,788
+   * - `top eighth pass <top-eighth-pass.rst>`_
+     - tonalite_mdu
+     - dc9ba5a
+     - GDS from the route stage, ECO repair (its route cut off by the machine's shutdown), sign-off cut off
+     - -79.5 (flow)
+     - -3,580
+     - -18.9 (flow)
+     - 0 after repair
+     - 174 (router)
+     - 44,807
+     - 5,744
+   * - `partitions rebuilt <top-ninth-pass.rst>`_
+     - mdu_port_ew
+     - 97740ad
+     - GDS after ECO and patch, full sign-off (SIGNOFF PASS)
+     - +3.0 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (router)
+     - 30,245
+     - 3,939
 
 .. _bench-credit-timing.rst: bench-credit-timing.rst
 .. _top-partition-views.rst: top-partition-views.rst
@@ -340,3 +364,5 @@ abstract SRAM models and is an estimate.
 .. _partition-fifth-pass.rst: partition-fifth-pass.rst
 .. _partition-sixth-pass.rst: partition-sixth-pass.rst
 .. _top-seventh-pass.rst: top-seventh-pass.rst
+.. _top-eighth-pass.rst: top-eighth-pass.rst
+.. _top-ninth-pass.rst: top-ninth-pass.rst

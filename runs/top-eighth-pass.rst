@@ -174,7 +174,7 @@ corners (14 of 14), bench (19 of 19), equiv, rtl, mutants and exceptions,
 and found clocks open: port skew of 67.2 ps at SS against 44.44 ps, at
 ``u_local.u_input.entry_route[34][6]``, a route-entry register of the
 local input. The
-other checks had not reported, and the run's figures were not kept. The
+other checks had not reported. The
 pass was built again on a new machine as the ninth pass
 (`top-ninth-pass.rst`_).
 

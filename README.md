@@ -7,32 +7,33 @@ hardened port partitions (`mdu_port_ew` twice, `mdu_port_ns` twice) in a pinwhee
 
 ![Top level after placement: four partitions in a pinwheel around the centre, which holds the top's logic and its 17 SRAMs](runs/pictures/tonalite_mdu_place.png)
 
-**The design is not signed off.** Both partitions are: their sixth pass (982c391 to 20f1084: synthesis to GDS
-through the ECO, then the patch stage on sign-off's own parasitics) ends `signoff run` with SIGNOFF PASS, 27 checks on
-`mdu_port_ew` and 28 on `mdu_port_ns` (runs/partition-sixth-pass.rst). The top's seventh pass, built on their views
-with the clock stage of f303d1e, was routed (106 router violations left after sixteen rounds) and ran the whole
-`signoff run` with `--record`: SIGNOFF OPEN, 22 checks passed, `levels` now among them; slack, clocks, slew, LVS,
-routing, DRC and IR are open (runs/top-seventh-pass.rst). The table gives each target's latest measured figure and the
-run that made it. Every figure that involves the SRAMs rests on their abstract models and is an estimate.
+**The design is not signed off.** Both partitions are: rebuilt from the committed files at 97740ad on a new
+machine (synthesis to GDS through the ECO, then the patch stage on sign-off's own parasitics), they end `signoff run`
+with SIGNOFF PASS, 27 checks on `mdu_port_ew` and 28 on `mdu_port_ns`. The top's ninth pass, built on their views, was
+routed (100 router violations left after sixteen rounds) and ran the whole `signoff run` on the route stage's final
+database: 22 checks passed, `levels` among them; slack, clocks, slew and port buffers, LVS, routing, DRC and IR are
+open. Its ECO stage was started but its route was stopped in the fifth round (runs/top-ninth-pass.rst). The table
+gives each target's latest measured figure and the run that made it. Every figure that involves the SRAMs rests on
+their abstract models and is an estimate.
 
 ## Targets and measured results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +3.4 ps and `mdu_port_ns` +6.4 ps; routed top: -309.4 ps on 179 endpoints (`router_dist_n` to `u_port_xm/rst_n`, and the configuration pins of `u_port_xm`), crossbar -272.1 ps in capture (`u_port_yp` to `u_port_ym`), -20.0 ps on 4 `loc_dep_flit` outputs | sign-off of both partitions, sixth pass (20f1084, runs/partition-sixth-pass.rst); sign-off of the routed top, seventh pass (f303d1e, runs/top-seventh-pass.rst) | met in both partitions; open at the top |
-| hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+9.9 and +9.8 ps, sixth pass); routed top: -67.4 ps at SS on 385 endpoints (scan hops into the local input's head registers), -47.2 ps at FF on 521 (`loc_inj_flit` into the input SRAMs' write data), and -55.9 ps on 1,011 link outputs (`u_port_xm/tx_flit[10]` to `xm_tx_flit[10]`) | sign-off of both partitions, sixth pass; sign-off of the routed top, seventh pass | met in both partitions; open at the top |
+| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +3.0 ps and `mdu_port_ns` +6.4 ps (rebuilt); routed top before its ECO: -187.3 ps on 192 endpoints (crossbar inputs, `source_flit[2093]` to `u_port_xp/xb_in_flit[13]` through 0.92 ns of slew), -9.5 ps on 2 `loc_dep_flit` outputs | sign-off of both partitions, rebuilt at 97740ad (runs/signoff/mdu_port_*-rebuilt.txt); sign-off of the routed top, ninth pass (97740ad, runs/top-ninth-pass.rst) | met in both partitions; open at the top |
+| hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+9.3 and +9.8 ps, rebuilt); routed top: -75.0 ps at FF on 650 endpoints and -79.2 ps at SS (scan hops into the local input's head registers), and -51.7 ps at SS on 1,434 link outputs (`u_port_xm/tx_flit[10]` to `xm_tx_flit[10]`, -18.5 ps at FF) | sign-off of both partitions, rebuilt; sign-off of the routed top, ninth pass (97740ad, runs/top-ninth-pass.rst) | met in both partitions; open at the top |
 | fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | capture and shift setup at SS: `mdu_port_ew` met (+8.5 ps), `mdu_port_ns` registers met (+19.5 ps) and -96.4 ps on 12 outputs; top: each scan clock padded to `clk`'s arrival at its partition within 12 ps, and every pin in test timed from `scan_clk_top` | sign-off of both partitions, fourth pass; top clock stage (6c2cd53) | open on `mdu_port_ns`'s outputs |
 | throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check, commit da8823e | met in RTL simulation |
 | head latency | at most 10 cycles | 6 cycles, STAGE_DEPTH 1 | sign-off bench check, commit da8823e | met in RTL simulation |
-| cells per level | at most 38,000 | `mdu_port_ew` 30,226 and `mdu_port_ns` 30,106 routed (sixth pass); top 44,970 routed (seventh pass, with 4,504 hold buffers from the clock stage) | runs/partition-sixth-pass.rst; runs/top-seventh-pass.rst | met in the partitions; over the ceiling at the top |
-| whole design | about 95,000 instances | about 165,600 standard cells (`mdu_port_ew` 30,226 and `mdu_port_ns` 30,106 after routing, twice each, and the top's 44,970; taps, decaps and fill aside); 119,100 at synthesis | runs/partition-sixth-pass.rst, runs/top-seventh-pass.rst, runs/first-synthesis.rst | open: about 74% above the plan |
-| scan | 8 chains a level, at most 900 flops | 8 chains of at most 558 flops in each partition, 8 of at most 681 at the top; `make scan-shift` flushes all 40 chains of the whole block (23,283 flops) | runs/first-pass.rst | met on the placed top and `mdu_port_ew` with the routed `mdu_port_ns` |
-| Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 4.7% and `mdu_port_ns` 3.8% routed (sixth pass); top 4.4% routed (seventh pass) | runs/partition-sixth-pass.rst; runs/top-seventh-pass.rst | met |
+| cells per level | at most 38,000 | `mdu_port_ew` 30,245 and `mdu_port_ns` 30,106 routed (rebuilt); top 44,818 routed (ninth pass, with 4,502 hold buffers from the clock stage) | runs/top-ninth-pass.rst | met in the partitions; over the ceiling at the top |
+| whole design | about 95,000 instances | about 165,500 standard cells (`mdu_port_ew` 30,245 and `mdu_port_ns` 30,106 after routing, twice each, and the top's 44,818; taps, decaps and fill aside); 119,100 at synthesis | runs/top-ninth-pass.rst, runs/first-synthesis.rst | open: about 74% above the plan |
+| scan | 8 chains a level, at most 900 flops | 8 chains of at most 558 flops in each partition, 8 of at most 681 at the top; `make scan-shift` flushes all 40 chains of the whole block (23,278 flops) on the final netlists | `make scan-shift`, ninth pass (97740ad, runs/top-ninth-pass.rst) | met |
+| Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 4.7% and `mdu_port_ns` 3.8% routed (rebuilt); top 4.4% routed (ninth pass) | runs/top-ninth-pass.rst | met |
 | partition utilization | 56% at floorplan | 56.4% (176.31 x 52.38 um, both levels) | `scripts/check_targets.tcl` | met |
-| top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; the routed top of the seventh pass leaves 106 router violations at the partition edges after sixteen rounds |
-| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | both partitions within 0.8% on both rails (sixth pass); routed top 2.30% on VDD at the clock buffer `clkbuf_1_0_0_clk` (123.93, 87.75 um) and 2.16% on VSS beside an input SRAM's clock driver, on the grid of 3afe9cf (7.94% on the fifth pass's grid) | sign-off of both partitions, sixth pass; sign-off of the routed top, seventh pass | met in both partitions; open at the top |
-| static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.508% VDD, 0.579% VSS and `mdu_port_ns` 0.984%, 1.171% (routed, fourth pass), top 5.32%, 4.97% (placed, with the M7 straps over `u_port_ym` restored; 52.9% before), all on the top's shift activity | `make shift-ir` on the placed top of bd82b6e (runs/top-fourth-pass.rst) | open on `mdu_port_ns`'s VSS and at the top: each partition's window power enters the top's grid at a single node |
-| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` and `mdu_port_ns`: SIGNOFF PASS (sixth pass, 27 and 28 checks). Routed top (seventh pass, recorded): SIGNOFF OPEN with 22 checks passed, `levels` among them; open: slack (-309.4 ps setup, -67.4 ps hold), clocks (port skew 60.5 ps, clock slew 101.7 ps at TT), electrical (1,039 slew pins), LVS (5 shorts), routing (106 router violations), DRC (the grid's V8 arrays and router faults) and IR (2.30%) | runs/signoff/mdu_port_ew-sixth.txt, runs/signoff/mdu_port_ns-sixth.txt, runs/signoff/tonalite_mdu-seventh.txt, runs/signoff.csv | partitions signed off; top open |
+| top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; the routed top of the ninth pass leaves 100 router violations, 70 of them at the partitions' inner edges |
+| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | both partitions within 0.8% on both rails (rebuilt); routed top 2.35% on VDD and 2.12% on VSS at the wclk driver of input SRAM slice 5 (123.93, 92.6 um) | sign-off of both partitions, rebuilt; sign-off of the routed top, ninth pass (97740ad, runs/top-ninth-pass.rst) | met in both partitions; open at the top |
+| static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.398% VDD, 0.344% VSS, `mdu_port_ns` 0.505%, 0.483%, top 1.570%, 1.432%, all routed, on the top's shift activity | `make shift-ir`, ninth pass (97740ad, runs/top-ninth-pass.rst) | met at every level |
+| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` and `mdu_port_ns`: SIGNOFF PASS (rebuilt, 27 and 28 checks, recorded). Routed top (ninth pass, final from the route stage, not recorded): 22 checks passed, `levels` among them; open: slack, clocks (port skew 47.9 ps, clock slew 71.9 ps at TT), electrical (797 slew pins, 4,285 unbuffered ports), LVS (4 shorts), routing (100 router violations), DRC (M5.AUX.3 and M6.AUX.3 at router faults) and IR (2.35%); `record` failed, as a run without `--record` compares with the seventh pass's figures | runs/signoff/mdu_port_ew-rebuilt.txt, runs/signoff/mdu_port_ns-rebuilt.txt, runs/signoff/tonalite_mdu-ninth-route.txt, runs/signoff.csv | partitions signed off; top open |
 
 Function is checked by the ten runs of the top-level testbench, which pass at every level with 100% of lines and
 branches covered (sign-off's bench and coverage checks; for the partitions in their fourth pass at 9a27439, for the
@@ -42,31 +43,25 @@ partition change per-entry writes of the input unit that no flit reaches after a
 unicast entry, and a store and a poisoned tail on one entry in one cycle); an earlier pass found that no bench run
 can reach them, and they stay listed. The main open items are:
 
-- Both partitions are signed off. The ECO reroutes every signal net and so left a few pins just past a limit; the
-  patch stage (`PATCH=1`) mends them on sign-off's own SPEF and routes only the changed nets
-  (runs/partition-sixth-pass.rst). Shift IR and flat timing were not run again on these layouts.
-- The top of the seventh pass: the ECO's repair step was run on it (1,254 slew misses, 2,651 hold buffers) but not
-  its route, so its slew, hold and setup are as routed; the grid's M8 to M9 via arrays break V8 width and spacing, and
-  IR is 2.30% against 1.6% (runs/top-seventh-pass.rst). The clock stage's gate roots are no longer padded (0f5b111),
-  which cut the hold left at its cap on clock-tree views, and that is not yet in a full pass.
-- The top's hold repair stops at its cap of about 4,500 buffers, mostly at the input SRAMs' write data and on
-  scan paths, and the top holds 45,348 cells against its ceiling of 38,000. A clock stage that moves each SRAM's
-  driver up the register tree, so that the SRAM is clocked ahead of its write data, cut the hold TNS left at the
-  cap from -28.4 to -9.2 ns on this pass's placement; it is committed (f1b97be) but not yet routed
-  (runs/top-fifth-pass.rst).
-- The top's detailed route, given sixteen rounds, leaves 85 violations in the sixth pass (18,574 after two rounds
-  in the fifth), shorts and end-of-line faults on M4 to M6 along the inner edges of `u_port_xm` and `u_port_ym`.
-  The centre's crossbar multiplexers above the SRAM rows, which held the fifth pass's faults, converged by round 8.
-  Setup is now worst on the configuration wire to `u_port_xm` (-255.3 ps), and 739 pins miss slew at SS. A
-  scripted ECO and route-finish stage on the routed top is next (runs/top-sixth-pass.rst).
-- The top's grid over `u_port_ym` had lost its M7 straps to the local port's pins. With the fix (18cd776,
-  runs/top-local-port-straps.rst) the top's shift IR fell from 52.9% to 5.3% on a placed top, still over its 2%,
-  and `mdu_port_ns` now fails shift IR on VSS (1.171%). The routed top of the fifth pass has the fix; sign-off's
-  multicast IR on it is 7.94%, worst at the partitions' single feed points.
-- Flat timing across the levels (`make flat-timing`) fails in every mode. On the routed top of the fifth pass
-  (runs/flat-timing-fifth.txt): func setup -1,321.5 ps on the configuration wire to `u_port_xm`, hold -151.9 ps at SS
-  and -95.1 ps at FF on top-level inputs, capture and shift setup -372.3 ps; on the fourth pass
-  (runs/flat-timing-fourth.txt) func setup was -1,455.7 ps on the crossbar.
+- Both partitions are signed off. Rebuilt on a new machine, `mdu_port_ns` came out as in its sixth pass and
+  `mdu_port_ew` differed from its first routing round (the cause was not looked for); both pass again, and shift IR
+  now passes on both (runs/top-ninth-pass.rst).
+- The top's ECO stage, which mends slew, setup and hold on the routed top, has not yet finished a route. On the
+  ninth pass its repair took setup from -187.7 to -62.2 ps and slew misses from 798 to 136 on the old wires, but its
+  route of 7,184 changed nets was still at 10,219 violations after four rounds and was stopped. A step that moved
+  late port registers up the clock tree was tried in it and taken out again, since its own count of late registers
+  (486) disagreed with sign-off's (14) on the same layout.
+- The routed top leaves 100 router violations, 70 of them at the inner edges of `u_port_xm`, `u_port_ym` and
+  `u_port_xp`, with 4 LVS shorts and 13 DRC markers where they lie. The grid's V8 faults of the seventh pass are
+  gone.
+- Link-output hold (-51.7 ps at SS on 1,434 outputs) and link-input hold have to be balanced inside the partitions,
+  since the top cannot place cells on the link wires. The top buffers none of its own ports.
+- Static IR in multicast is 2.35% against 1.6%, worst at the SRAM clock drivers beside the input SRAMs.
+- The top holds 44,818 cells against its ceiling of 38,000, 4,502 of them hold buffers from the clock stage.
+- Flat timing across the levels (`make flat-timing`, runs/flat-timing-ninth.txt) fails in func and capture: func
+  setup -261.5 ps on the crossbar from `u_port_xp` to `u_port_ym`, hold -116.3 ps at SS and -78.3 ps at FF from
+  `loc_inj_flit` into the input SRAMs' write data (-1,321.5 and -151.9 ps on the fifth pass). The link outputs meet
+  hold there (+11.8 ps at SS on `u_port_xm`), where sign-off on the partitions' views reads -51.7 ps.
 - An input whose multicast flits alternate classes at full rate can still fall behind its table lookups
   (design review R6).
 
