@@ -340,6 +340,17 @@ abstract SRAM models and is an estimate.
      - 0 (router)
      - 30,245
      - 3,939
+   * - `top ninth pass <top-ninth-pass.rst>`_
+     - tonalite_mdu
+     - 97740ad
+     - GDS from the route stage, full sign-off (SIGNOFF OPEN, recorded); ECO repair run, its route stopped in round 5
+     - -187.3 (sign-off)
+     - -4,430
+     - -79.2 (sign-off)
+     - 0 after repair
+     - 100 (router)
+     - 44,818
+     - 5,754
 
 .. _bench-credit-timing.rst: bench-credit-timing.rst
 .. _top-partition-views.rst: top-partition-views.rst

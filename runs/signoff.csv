@@ -53,16 +53,16 @@ tonalite_mdu,bench_vc1_flits_per_cycle,1
 tonalite_mdu,bench_vc2_flits_per_cycle,1
 tonalite_mdu,bench_workload_end_ns,1901.7
 tonalite_mdu,bench_workload_start_ns,569.7
-tonalite_mdu,cell_area_um2,5788.27
+tonalite_mdu,cell_area_um2,5753.62
 tonalite_mdu,core_area_um2,57097.1
 tonalite_mdu,die_area_um2,59180.3
-tonalite_mdu,excepted_endpoints,256
+tonalite_mdu,excepted_endpoints,264
 tonalite_mdu,exceptions,12
-tonalite_mdu,hold_slack_ns,-0.067419
+tonalite_mdu,hold_slack_ns,-0.079244
 tonalite_mdu,max_delays_ns,0.8888
 tonalite_mdu,period_ns,0.8888
-tonalite_mdu,power_mw,404.684
-tonalite_mdu,setup_slack_ns,-0.30942
+tonalite_mdu,power_mw,404.392
+tonalite_mdu,setup_slack_ns,-0.187278
 tonalite_mdu,synth_cells,34151
-tonalite_mdu,timed_endpoints,58487
-tonalite_mdu,wire_length_um,905606
+tonalite_mdu,timed_endpoints,58499
+tonalite_mdu,wire_length_um,894764

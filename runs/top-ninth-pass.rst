@@ -106,15 +106,13 @@ Sign-off on the route stage's database
 --------------------------------------
 
 The final stage was made from the route stage's database
-(``TOP_ECO=0``), and ``signoff run -j 3`` ran on a copy of it, in a
-checkout of its own, while the ECO stage ran (not recorded; excerpt in
-runs/signoff/tonalite_mdu-ninth-route.txt).
-
-The run ended with 22 checks passed, ``levels`` among them on the two
-signed-off partitions, and seven open: routing, IR, DRC, LVS, slack, clocks
-and electrical. Its ``record`` check failed as well, since a run without
-``--record`` compares its figures with the recorded ones of the seventh
-pass, so runs/signoff.csv still holds those.
+(``TOP_ECO=0``). ``signoff run -j 3`` first ran on a copy of it, in a
+checkout of its own, while the ECO stage ran, and then ``signoff run
+--record -j 10`` ran on it in the main checkout (runs/signoff/tonalite_mdu-ninth.txt).
+Both found the same items. The recorded run ended SIGNOFF OPEN with 22
+checks passed, ``levels`` among them on the two signed-off partitions, and
+seven open: routing, IR, DRC, LVS, slack, clocks and electrical, each on
+its pending row. runs/signoff.csv holds its figures.
 
 .. list-table::
    :header-rows: 1

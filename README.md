@@ -11,7 +11,7 @@ hardened port partitions (`mdu_port_ew` twice, `mdu_port_ns` twice) in a pinwhee
 machine (synthesis to GDS through the ECO, then the patch stage on sign-off's own parasitics), they end `signoff run`
 with SIGNOFF PASS, 27 checks on `mdu_port_ew` and 28 on `mdu_port_ns`. The top's ninth pass, built on their views, was
 routed (100 router violations left after sixteen rounds) and ran the whole `signoff run` on the route stage's final
-database: 22 checks passed, `levels` among them; slack, clocks, slew and port buffers, LVS, routing, DRC and IR are
+database, recorded: SIGNOFF OPEN with 22 checks passed, `levels` among them; slack, clocks, slew and port buffers, LVS, routing, DRC and IR are
 open. Its ECO stage was started but its route was stopped in the fifth round (runs/top-ninth-pass.rst). The table
 gives each target's latest measured figure and the run that made it. Every figure that involves the SRAMs rests on
 their abstract models and is an estimate.
@@ -33,7 +33,7 @@ their abstract models and is an estimate.
 | top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; the routed top of the ninth pass leaves 100 router violations, 70 of them at the partitions' inner edges |
 | static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | both partitions within 0.8% on both rails (rebuilt); routed top 2.35% on VDD and 2.12% on VSS at the wclk driver of input SRAM slice 5 (123.93, 92.6 um) | sign-off of both partitions, rebuilt; sign-off of the routed top, ninth pass (97740ad, runs/top-ninth-pass.rst) | met in both partitions; open at the top |
 | static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.398% VDD, 0.344% VSS, `mdu_port_ns` 0.505%, 0.483%, top 1.570%, 1.432%, all routed, on the top's shift activity | `make shift-ir`, ninth pass (97740ad, runs/top-ninth-pass.rst) | met at every level |
-| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` and `mdu_port_ns`: SIGNOFF PASS (rebuilt, 27 and 28 checks, recorded). Routed top (ninth pass, final from the route stage, not recorded): 22 checks passed, `levels` among them; open: slack, clocks (port skew 47.9 ps, clock slew 71.9 ps at TT), electrical (797 slew pins, 4,285 unbuffered ports), LVS (4 shorts), routing (100 router violations), DRC (M5.AUX.3 and M6.AUX.3 at router faults) and IR (2.35%); `record` failed, as a run without `--record` compares with the seventh pass's figures | runs/signoff/mdu_port_ew-rebuilt.txt, runs/signoff/mdu_port_ns-rebuilt.txt, runs/signoff/tonalite_mdu-ninth-route.txt, runs/signoff.csv | partitions signed off; top open |
+| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew` and `mdu_port_ns`: SIGNOFF PASS (rebuilt, 27 and 28 checks, recorded). Routed top (ninth pass, final from the route stage, recorded): SIGNOFF OPEN with 22 checks passed, `levels` among them; open: slack, clocks (port skew 47.9 ps, clock slew 71.9 ps at TT), electrical (797 slew pins, 4,285 unbuffered ports), LVS (4 shorts), routing (100 router violations), DRC (M5.AUX.3 and M6.AUX.3 at router faults) and IR (2.35%) | runs/signoff/mdu_port_ew-rebuilt.txt, runs/signoff/mdu_port_ns-rebuilt.txt, runs/signoff/tonalite_mdu-ninth.txt, runs/signoff.csv | partitions signed off; top open |
 
 Function is checked by the ten runs of the top-level testbench, which pass at every level with 100% of lines and
 branches covered (sign-off's bench and coverage checks; for the partitions in their fourth pass at 9a27439, for the
@@ -96,7 +96,7 @@ for `make model` only.
 | `make final-ns`, `make final-ew` | one partition to GDS, with its timing views at SS, TT and FF |
 | `make eco-ns`, `make eco-ew` | a repair round on the routed partition, on its own extraction or on sign-off's SPEF from `ECO_PARASITICS=DIR`; `ECO=1` makes the final stage take its database |
 | `make final-ns ECO=1 PATCH=1 PATCH_PARASITICS=DIR` | the patch stage: slew and hold repair on sign-off's SPEF of the ECO's layout (`DIR` is the `parasitics` folder of a `signoff run` on it), a route of the changed nets alone, then the final stage and views again; the same for `final-ew` |
-| `make place-top`, `make final-top` | the top through placement or to GDS, on the partitions' views; `TOP_ECO=1` puts the top's ECO stage (repair on the extracted routed top, then a route of the changed nets) ahead of the final stage (not yet run) |
+| `make place-top`, `make final-top` | the top through placement or to GDS, on the partitions' views; `TOP_ECO=1` puts the top's ECO stage (repair on the extracted routed top, then a route of the changed nets) ahead of the final stage (run on the ninth pass, whose ECO route was stopped in its fifth round) |
 | `make scan-shift`, `make shift-ir` | the scan chain flush and the scan-shift IR analysis of every level |
 | `make ir-maps` | maps of both IR cases in `runs/pictures/`, from sign-off's `ir` check and from `make shift-ir` |
 | `make flat-timing` | timing across the hierarchy in every mode at SS and FF, on each level's newest database |
