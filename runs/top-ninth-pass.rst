@@ -239,7 +239,7 @@ buffers, and 136 slew misses, with 47,813 cells and 7,184 nets changed.
 Its detailed route left 94,407, 20,233, 14,296 and 10,219 violations in
 its first four rounds, where the route stage had come down to 2,821 by its
 fourth, and was stopped in the fifth, since it could not have finished
-with a sign-off inside the session. There is no ECO database of this pass.
+with a sign-off in the time left for this pass. There is no ECO database of this pass.
 
 Sign-off then showed that the port-register step had judged the wrong
 registers. On the same layout, sign-off found 14 of 1,066 port registers
