@@ -107,14 +107,18 @@ run on the present RTL and layouts.
        served in arrival order, and each write costs one flit slot.
      - ``+test=table_write``, writes during the sustained workload with every
        route checked
-     - fixed for an input that streams up to three classes in turn: the
-       flit that meets a write is routed from the input's copies of the last
-       two class routes, so no slot is lost and the head latency stays at
-       6 cycles (8 at STAGE_DEPTH 3). ``lookup_order`` runs the alternating
-       case at full rate through a series of writes and fails on the design
-       without the copies. Open: an input that streams five or more classes
-       in turn at full rate still falls a lookup behind at every write until
-       its stream pauses.
+     - fixed. A write waits at each table until the flits that arrived
+       before it have been looked up, so they take the old entry whatever
+       the number of classes in turn. For up to three classes the flit that
+       meets a write is routed from the input's copies of the last two class
+       routes, so no slot is lost and the head latency stays at 6 cycles
+       (8 at STAGE_DEPTH 3). Four classes lose one slot at the first write,
+       and five or more one slot at each write. ``lookup_order`` streams two,
+       three, four and five classes in turn at full rate through series of
+       writes, holds each stream to those slot counts, and checks the entry
+       that every class 1 flit takes around moves of class 1. It fails on the
+       design in which a write took the table at once, and ``table_write``
+       allows no lost slot for one class.
    * - R7
      - moderate
      - A single VC 0 stream from X- to X+ with 16-entry regions leaves only

@@ -917,16 +917,21 @@ local. Bits above the listed fields read as zero and ignore writes. The
 counters clear only on a router reset. A retired unicast packet is counted
 when its head is retired.
 
-A write to ``CLASS[c]`` goes to all five class tables on the same ``clk``
-edge, within 4 ``clk`` cycles of being carried out, and every table holds the
-new entry before the write is answered OKAY. A read of ``CLASS[c]``
+A write to ``CLASS[c]`` reaches all five class tables on the same ``clk``
+edge, 2 ``clk`` cycles after it is carried out. A table then holds it until the
+flits that arrived at its input before the write have been looked up, which
+takes at most one cycle for each entry of the input's multicast region (32 at
+the local input). The write is answered OKAY 35 ``clk`` cycles after it is
+carried out, once every table holds the new entry, and the next access is
+carried out only after that. A read of ``CLASS[c]``
 returns the top's table and takes one lookup slot from it, like a write. The
 tables are not reset, so software writes every class before any multicast
 flit names it.
 
 ``ID`` is answered in the fabric domain without wait states. Every other
 register lives in the ``clk`` domain and is reached through a handshake across
-the clock domains. At the rated clocks those accesses take 4 to 8 wait states.
+the clock domains. At the rated clocks those accesses take 4 to 8 wait states,
+and a write to ``CLASS[c]`` some 16 more.
 The number depends on the phase of the two clocks, and an access also waits
 until the handshake of the previous one has ended, so a testbench must not
 rely on an exact count. An ERROR response takes two cycles, as AHB-Lite
@@ -1057,17 +1062,20 @@ Requests that meet
      - a lookup issued before the write cycle sees the old entry, one issued
        after it sees the new one. Flits already routed keep their route.
    * - table write during traffic
-     - takes one lookup cycle from each table. Each input keeps the routes
-       of the last two classes that it looked up, and routes a flit that
-       meets the write from them, so an input that streams up to three
-       classes in turn loses no flit slot, and one that streams four loses
-       one slot at the first write and none later. An input that streams
-       five or more classes in turn at full rate loses a slot at every write
-       and falls a lookup further behind each time, until a cycle without a
-       multicast flit. A flit that arrives more than 4 cycles before the
-       write takes the old entry, except in that last case. Whether a flit
-       arriving within the 4 cycles of the write sees the old or new entry
-       is free, and can differ between nodes.
+     - takes one lookup cycle from each table. A write that reaches a
+       table while flits of its input still wait for their lookups waits
+       there until they have been looked up, so every flit that arrived
+       before the write takes the old entry and every later one the new
+       entry. Each input keeps the routes of the last two classes that it
+       looked up, and routes a flit that meets the write from them, so an
+       input that streams up to three classes in turn loses no flit slot,
+       and one that streams four loses one slot at the first write and none
+       later. An input that streams five or more classes in turn at full rate
+       loses one slot at each write, and its flits wait up to one cycle
+       longer for their lookups after each, until a cycle without a multicast
+       flit or until its multicast region is full. Whether a flit arriving
+       within the 4 cycles of the write sees the old or new entry is free,
+       and can differ between nodes.
    * - deposit buffer full
      - flits that need the deposit output wait at their inputs, multicast ones
        with all their other outputs.

@@ -37,8 +37,12 @@ module mdu_cfg
   input  logic [ENTRY_WIDTH-1:0] cfg_table_rdata
 );
 
-  // Read data of the top's table arrives three cycles after the access executes.
-  localparam logic [1:0] TABLE_READ_WAIT = 2'd2;
+  // Read data of the top's table arrives three cycles after the access executes. A write reaches the tables two
+  // cycles after it executes and may then wait at each one until the flits ahead of it have been looked up, at most
+  // one cycle for each entry of the largest multicast region. The write is answered once every table holds it.
+  localparam int MULTICAST_REGION = INJECT_VC2_DEPTH > PORT_VC2_DEPTH ? INJECT_VC2_DEPTH : PORT_VC2_DEPTH;
+  localparam logic [5:0] TABLE_READ_WAIT = 6'd2;
+  localparam logic [5:0] TABLE_WRITE_WAIT = 6'(MULTICAST_REGION + 1);
 
   // request synchronizer
   logic req_seen;
@@ -63,7 +67,8 @@ module mdu_cfg
   logic [2:0] counter_index;
 
   logic       table_wait;
-  logic [1:0] table_wait_time;
+  logic [5:0] table_wait_time;
+  logic       table_read;
 
   assign word = cross_addr;
   assign router_ready = router_sync_n && router_dist_n && router_n;
@@ -154,20 +159,22 @@ module mdu_cfg
       cfg_table_re <= 1'b0;
       table_wait <= 1'b0;
       table_wait_time <= '0;
+      table_read <= 1'b0;
     end else begin
       cfg_table_we <= execute && router_ready && cross_write && is_class;
       cfg_table_re <= execute && router_ready && !cross_write && is_class;
       if (execute) begin
         cross_error <= !router_ready;
-        if (router_ready && !cross_write && is_class) begin
+        if (router_ready && is_class) begin
           table_wait <= 1'b1;
           table_wait_time <= '0;
+          table_read <= !cross_write;
         end else begin
           cross_ack <= 1'b1;
         end
       end else if (table_wait) begin
-        table_wait_time <= table_wait_time + 2'd1;
-        if (table_wait_time == TABLE_READ_WAIT) begin
+        table_wait_time <= table_wait_time + 6'd1;
+        if (table_wait_time == (table_read ? TABLE_READ_WAIT : TABLE_WRITE_WAIT)) begin
           table_wait <= 1'b0;
           cross_ack <= 1'b1;
         end
@@ -183,7 +190,7 @@ module mdu_cfg
       cross_rdata <= read_value;
       cfg_table_addr <= word[5:0];
       cfg_table_wdata <= cross_wdata[ENTRY_WIDTH-1:0];
-    end else if (table_wait && table_wait_time == TABLE_READ_WAIT) begin
+    end else if (table_wait && table_read && table_wait_time == TABLE_READ_WAIT) begin
       cross_rdata <= {4'd0, cfg_table_rdata};
     end
   end

@@ -38,6 +38,10 @@ module mdu_input
   output logic [CLASS_WIDTH-1:0]              lookup_class,
   input  logic                                lookup_accept,
   input  logic [ENTRY_WIDTH-1:0]              lookup_data,
+  input  logic                                table_write,
+  output logic                                write_hold,
+  input  logic                                stale_valid,
+  input  logic [CLASS_WIDTH-1:0]              stale_class,
 
   output logic [REQUEST_COUNT-1:0]            req_valid,
   output logic [REQUEST_COUNT*OUTPUT_COUNT-1:0] req_outs,
@@ -402,6 +406,7 @@ module mdu_input
   logic [OUTPUT_COUNT-1:0]  cache_hit_outs;
   logic                     cache_known;
   logic                     cache_fill;
+  logic                     in_stale;
 
   // A cached route is only as new as the table and the node coordinates, so a cycle in which the table port is
   // taken or the node moves empties the cache. A table read empties it too, since the input cannot tell it from a
@@ -409,13 +414,16 @@ module mdu_input
   assign node_moved = {node_y, node_x} != cache_node;
   assign cache_clear = !lookup_accept || node_moved;
 
+  // While a write waits, the cached route of its class is the old one, and a flit arriving then must not take it.
+  assign in_stale = stale_valid && in_class == stale_class;
+
   always_comb begin
     cache_hit = 1'b0;
     cache_hit_outs = '0;
     cache_known = 1'b0;
     for (int w = 0; w < CACHE_WAYS; w++) begin
       if (cache_valid[w] && cache_class[w] == in_class) begin
-        cache_hit = !node_moved;
+        cache_hit = !node_moved && !in_stale;
         cache_hit_outs = cache_hit_outs | cache_outs[w];
       end
       if (cache_valid[w] && cache_class[w] == lookup_class_q) begin
@@ -457,7 +465,7 @@ module mdu_input
   assign lookup_hit = store_vc[VC_MULTICAST] && cache_hit &&
                       (lookup_backlog == '0 ? !lookup_accept : lookup_backlog == count_t'(1) && lookup_accept);
   assign lookup_share = lookup_issue && lookup_backlog == count_t'(1) && store_vc[VC_MULTICAST] &&
-                        in_class == backlog_class && !lookup_hit;
+                        in_class == backlog_class && !in_stale && !lookup_hit;
   assign lookup_skip = lookup_hit || lookup_share;
 
   always_ff @(posedge clk) begin
@@ -481,6 +489,21 @@ module mdu_input
 
   always_ff @(posedge clk) begin
     lookup_entry_q <= lookup_addr;
+  end
+
+  // lookups owed to flits that arrived before a waiting table write
+  count_t older_count;
+
+  assign write_hold = table_write ? lookup_backlog != '0 : older_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older_count <= '0;
+    end else if (table_write) begin
+      older_count <= lookup_backlog - count_t'(lookup_issue);
+    end else if (older_count != '0) begin
+      older_count <= older_count - count_t'(lookup_issue);
+    end
   end
 
   // per-entry sideband, class and route
@@ -528,8 +551,8 @@ module mdu_input
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      lookup_route[e] = lookup_done_q && lookup_entry_q == addr_t'(e) ||
-                        lookup_share_q && route_entry_q == addr_t'(e);
+      lookup_route[e] = in_region_of(VC_MULTICAST, e) &&
+                        (lookup_done_q && lookup_entry_q == addr_t'(e) || lookup_share_q && route_entry_q == addr_t'(e));
     end
   end
 
@@ -690,12 +713,13 @@ module mdu_input
     end
   end
 
-  // Routes written this cycle bypass into the fetch, so a request is registered in the route cycle.
+  // Routes written this cycle bypass into the fetch, so a request is registered in the route cycle. Lookups serve
+  // only the multicast region, so the table's route enters that VC's fetch alone and drives no other.
   always_comb begin
     for (int v = 0; v < VC_COUNT; v++) begin
       for (int k = 0; k < 3; k++) begin
         fetch_side[v][k] = stored_side[v][k];
-        if (lookup_done_q && lookup_entry_q == fetch_addr[v][k]) begin
+        if (v == VC_MULTICAST && lookup_done_q && lookup_entry_q == fetch_addr[v][k]) begin
           fetch_routed[v][k] = 1'b1;
           fetch_route[v][k] = multicast_route;
         end else if (route_valid_q && route_entry_q == fetch_addr[v][k]) begin

@@ -88,19 +88,26 @@ module mdu_local
   logic                   lookup_valid;
   logic [CLASS_WIDTH-1:0] lookup_class;
   logic                   lookup_accept;
+  logic                   write_hold;
+  logic                   stale_valid;
+  logic [CLASS_WIDTH-1:0] stale_class;
   logic [ENTRY_WIDTH-1:0] table_data;
 
   mdu_class_table u_class_table (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .write_enable  (table_we_q),
     .write_addr    (table_addr_q),
     .write_data    (table_wdata_q),
+    .write_hold    (write_hold),
     .read_enable   (table_re_q),
     .read_addr     (table_addr_q),
     .lookup_valid  (lookup_valid),
     .lookup_addr   (lookup_class),
     .lookup_accept (lookup_accept),
+    .stale_valid   (stale_valid),
+    .stale_class   (stale_class),
     .read_data     (table_data)
   );
 
@@ -134,6 +141,10 @@ module mdu_local
     .lookup_class    (lookup_class),
     .lookup_accept   (lookup_accept),
     .lookup_data     (table_data),
+    .table_write     (table_we_q),
+    .write_hold      (write_hold),
+    .stale_valid     (stale_valid),
+    .stale_class     (stale_class),
     .req_valid       (req_valid),
     .req_outs        (req_outs),
     .req_ovc         (req_ovc),

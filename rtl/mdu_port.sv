@@ -128,19 +128,26 @@ module mdu_port
   logic                   lookup_valid;
   logic [CLASS_WIDTH-1:0] lookup_class;
   logic                   lookup_accept;
+  logic                   write_hold;
+  logic                   stale_valid;
+  logic [CLASS_WIDTH-1:0] stale_class;
   logic [ENTRY_WIDTH-1:0] lookup_data;
 
   mdu_class_table u_class_table (
     .clk           (port_clk),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .write_enable  (table_we_q),
     .write_addr    (table_addr_q),
     .write_data    (table_wdata_q),
+    .write_hold    (write_hold),
     .read_enable   (1'b0),
     .read_addr     ('0),
     .lookup_valid  (lookup_valid),
     .lookup_addr   (lookup_class),
     .lookup_accept (lookup_accept),
+    .stale_valid   (stale_valid),
+    .stale_class   (stale_class),
     .read_data     (lookup_data)
   );
 
@@ -165,6 +172,10 @@ module mdu_port
     .lookup_class    (lookup_class),
     .lookup_accept   (lookup_accept),
     .lookup_data     (lookup_data),
+    .table_write     (table_we_q),
+    .write_hold      (write_hold),
+    .stale_valid     (stale_valid),
+    .stale_class     (stale_class),
     .req_valid       (xb_req_valid),
     .req_outs        (xb_req_outs),
     .req_ovc         (xb_req_ovc),

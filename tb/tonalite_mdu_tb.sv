@@ -216,7 +216,7 @@ module tonalite_mdu_tb;
   localparam logic [11:0] REG_CLASS = 12'h100;
   localparam logic [31:0] ID_VALUE = 32'h4D44_5501;
 
-  localparam longint WATCHDOG_CYCLES = 9000;
+  localparam longint WATCHDOG_CYCLES = 24000;
   localparam int LATENCY_LIMIT = 10;
   localparam int STARVATION_LIMIT = 1000;
 
@@ -1445,8 +1445,9 @@ module tonalite_mdu_tb;
     end
     enable_router("table_write");
 
-    // One class at full rate on one input through single writes of another class. The first write of the stream
-    // may cost it a slot and the second none.
+    // One class at full rate on one input through single writes of another class. An input that streams up to
+    // three classes in turn routes the flit that meets a write from its last two class routes, so neither write
+    // may cost it a slot.
     source.stream_multicast(PORT_XM, CLASS_EAST);
     streams_on = 1'b1;
     wait_cycles(200);
@@ -1454,14 +1455,14 @@ module tonalite_mdu_tb;
       first = cycle + 1;
       while (cycle < first + SINGLE_WRITE_AT) @(posedge clk);
       write_class(SPARE_CLASS, source.random_valid_class());
-      check_slots(5'b00010, first, first + SINGLE_WINDOW, k == 0 ? 1 : 0,
+      check_slots(5'b00010, first, first + SINGLE_WINDOW, 0,
                   k == 0 ? "table_write first write" : "table_write second write");
     end
     source.stream_stop();
     drain("single writes");
 
-    // Every input streams one class and meets its first write here. Each write moves a streamed class to another
-    // entry with the same outputs, so no flit is retired, and the output sets stay apart.
+    // Every input streams one class and meets its first write here, which must cost it nothing. Each write moves a
+    // streamed class to another entry with the same outputs, so no flit is retired, and the output sets stay apart.
     start_workload();
     wait_cycles(200);
     first = cycle + 1;
@@ -1471,7 +1472,7 @@ module tonalite_mdu_tb;
       while (cycle < first + WINDOW_LEAD + CLASS_WRITE_SPACING * k) @(posedge clk);
       write_class(c, k < 5 ? other[c] : normal[c]);
     end
-    check_slots(5'b11111, first, cycle + WINDOW_TAIL, 1, "table_write streamed classes");
+    check_slots(5'b11111, first, cycle + WINDOW_TAIL, 0, "table_write streamed classes");
 
     // A write displaces one lookup at every input, and the next flit of the same class shares its read. Writes
     // start every 23 cycles, one more than a link input's multicast region, so the sharing flit lands about one
@@ -1883,17 +1884,46 @@ module tonalite_mdu_tb;
   // class lookups against a series of table writes
   localparam int ORDER_UNUSED_FIRST = 40;
   localparam longint ORDER_WRITES_FROM = 100;
+  localparam longint ORDER_LONG_LEAD = 150;
   localparam longint ORDER_RUN_ON = 150;
+  localparam int ORDER_MOVE_GAP = 9;
+
+  // Lost slots that a series may cost an input streaming this many classes in turn. Up to three classes are routed
+  // from the input's last two class routes, four lose a slot at the first write only, and five or more may lose
+  // one at every write.
+  function automatic longint order_slots_allowed(input int classes, input int writes);
+    if (classes <= 3) return 0;
+    if (classes == 4) return 1;
+    return longint'(writes);
+  endfunction
+
+  // These checks run after the drain, when the scoreboard may already have used up the printed errors, so
+  // their findings are shown in any case.
+  function automatic void report_order_miss(input string message);
+    if (errors >= ERROR_PRINT_LIMIT) $display("ERROR run=%s cycle=%0d %s", run_name, cycle, message);
+    report_error(message);
+  endfunction
 
   // Checks of one series, with W the clk cycle in which a write's data phase began and R the one in which its
   // OKAY was sampled. The write cannot be carried out before W, so a flit accepted in W - 5 or earlier takes the
-  // old entry. Every table holds it before R, so from R + 2 to the next W - 5 the stream must be back at its head
-  // latency. Over the series the input loses at most one slot per write.
-  task automatic lookup_order_series(input int port, input int writes, input logic [27:0] old_entry,
+  // entry that stood before it, and every table holds it before R, so a flit accepted from R + 2 on takes the new
+  // one. Without a lost slot the stream is back at its head latency from R + 2 to the next W - 5. Class 1 moves
+  // after the unused-class writes, and then back and forth after every ORDER_MOVE_GAP of them, so that a stream
+  // that falls behind meets the moves at several depths.
+  task automatic lookup_order_series(input int port, input int classes, input int writes, input int moves,
+                                     input longint lead, input logic [27:0] old_entry,
                                      input logic [27:0] moved_entry);
     string       name;
     int          straight;
+    int          total;
+    int          unused;
+    int          move_write [$];
+    logic [4:0]  move_outputs [$];
+    logic [4:0]  before_outputs;
+    logic [4:0]  entry_outputs;
+    logic [4:0]  seen;
     logic [4:0]  added;
+    logic [27:0] entry;
     longint      origin;
     longint      start;
     longint      spacing;
@@ -1902,30 +1932,45 @@ module tonalite_mdu_tb;
     longint      stop;
     longint      first;
     longint      last;
+    longint      accepted;
     longint      latency;
+    longint      added_leave;
+    longint      allowed;
+    longint      lost;
+    int          added_out;
     int          early_new;
+    int          late_old;
+    int          checked_new;
     int          slow;
     int          served;
     logic [31:0] tag;
-    name = port_name(port);
+    name = $sformatf("%s, %0d classes", port_name(port), classes);
     straight = port ^ 1;
-    added = multicast_outputs(moved_entry, port, node_x, node_y) & ~multicast_outputs(old_entry, port, node_x, node_y);
     origin = cycle + 1;
-    source.stream_multicast(port, 1);
-    source.stream_multicast(port, 2);
+    for (int c = 1; c <= classes; c++) source.stream_multicast(port, c);
     source.stream_in_turn[port] = 1'b1;
     streams_on = 1'b1;
-    while (cycle < origin + ORDER_WRITES_FROM) @(posedge clk);
+    while (cycle < origin + lead) @(posedge clk);
 
     // unused classes, then class 1 moves
-    for (int k = 0; k <= writes; k++) begin
+    total = writes + 1 + (moves - 1) * (ORDER_MOVE_GAP + 1);
+    unused = 0;
+    entry = old_entry;
+    for (int k = 0; k < total; k++) begin
       start = cycle;
       spacing = 20 + longint'($urandom() % 11);
-      if (k < writes) write_class(ORDER_UNUSED_FIRST + k % 20, source.random_valid_class());
-      else write_class(1, moved_entry);
+      if (k >= writes && (k - writes) % (ORDER_MOVE_GAP + 1) == 0) begin
+        entry = entry == old_entry ? moved_entry : old_entry;
+        move_write.push_back(k);
+        move_outputs.push_back(multicast_outputs(entry, port, node_x, node_y));
+        write_class(1, entry);
+      end else begin
+        write_class(ORDER_UNUSED_FIRST + unused % 20, source.random_valid_class());
+        unused++;
+      end
       data_start.push_back(u_ahb.data_start_cycle);
       data_end.push_back(u_ahb.data_end_cycle);
-      if (k < writes) while (cycle < start + spacing) @(posedge clk);
+      if (k < total - 1) while (cycle < start + spacing) @(posedge clk);
     end
     wait_cycles(ORDER_RUN_ON);
     stop = cycle;
@@ -1946,73 +1991,135 @@ module tonalite_mdu_tb;
       break;
     end
     if (first < 0 || last - first != longint'(RECEIVE_SHARE_CYCLES))
-      report_error($sformatf("lookup_order: first flit on %s accepted in cycle %0d, VC 2 credit in cycle %0d, %s %0d",
-                             name, first, last, "expected after", RECEIVE_SHARE_CYCLES));
+      report_order_miss($sformatf("lookup_order: first flit on %s accepted in cycle %0d, VC 2 credit in cycle %0d, %s",
+                                  name, first, last, $sformatf("expected after %0d", RECEIVE_SHARE_CYCLES)));
 
-    // old entry before the class 1 write
+    // Class 1 flits take the entry before a move up to its W - 5, and the moved one from its R + 2.
     early_new = 0;
+    late_old = 0;
+    checked_new = 0;
+    before_outputs = multicast_outputs(old_entry, port, node_x, node_y);
     foreach (accept_log[port][k]) begin
-      if (accept_log[port][k].cycle < origin || accept_log[port][k].class_index != 1 ||
-          accept_log[port][k].cycle > data_start[writes] - 5)
-        continue;
+      int after_move;
+      accepted = accept_log[port][k].cycle;
+      if (accepted < origin || accepted >= stop || accept_log[port][k].class_index != 1) continue;
+      after_move = -2;
+      if (accepted <= data_start[move_write[0]] - 5) after_move = -1;
+      foreach (move_write[m])
+        if (accepted >= data_end[move_write[m]] + 2 &&
+            (m == moves - 1 || accepted <= data_start[move_write[m + 1]] - 5))
+          after_move = m;
+      if (after_move < -1) continue;
+      if (after_move == moves - 1) checked_new++;
+      entry_outputs = after_move < 0 ? before_outputs : move_outputs[after_move];
       tag = accept_log[port][k].tag;
-      for (int o = 0; o < 5; o++) begin
-        if (added[o] && leave_cycle[o].exists(tag)) begin
-          early_new++;
-          if (early_new <= 3)
-            report_error($sformatf("lookup_order: class 1 flit accepted on %s in cycle %0d took the entry %s %0d", name,
-                                   accept_log[port][k].cycle, "written with a data phase from cycle",
-                                   data_start[writes]));
-          break;
-        end
-      end
-    end
-    $display("lookup_order: %s, %0d writes, class 1 written with a data phase from cycle %0d, %0d earlier flits %s",
-             name, writes, data_start[writes], early_new, "took it");
-    if (early_new > 3)
-      report_error($sformatf("lookup_order: %0d class 1 flits on %s took the new entry early", early_new, name));
+      seen = 5'd0;
+      for (int o = 0; o < 5; o++) if (leave_cycle[o].exists(tag)) seen[o] = 1'b1;
+      if (seen == entry_outputs) continue;
 
-    // head latency between writes
-    slow = 0;
-    for (int j = 0; j <= writes; j++) begin
-      first = data_end[j] + 2;
-      last = j < writes ? data_start[j + 1] - 5 : stop;
-      foreach (accept_log[port][k]) begin
-        if (accept_log[port][k].cycle < first || accept_log[port][k].cycle > last) continue;
-        tag = accept_log[port][k].tag;
-        latency = leave_cycle[straight].exists(tag) ? leave_cycle[straight][tag] - accept_log[port][k].cycle : -1;
-        if (latency != longint'(LINK_TO_LINK_CYCLES)) begin
-          slow++;
-          if (slow <= 3)
-            report_error($sformatf("lookup_order: flit accepted on %s in cycle %0d, %0d cycles after write %0d %s",
-                                   name, accept_log[port][k].cycle, accept_log[port][k].cycle - data_end[j], j,
-                                   $sformatf("was answered, left on %s_tx after %0d cycles, expected %0d",
-                                             port_name(straight), latency, LINK_TO_LINK_CYCLES)));
-        end
+      // the next move's entry taken early, or the last move's entry missed
+      if (after_move < moves - 1) begin
+        added = move_outputs[after_move + 1] & ~entry_outputs;
+        added_out = -1;
+        added_leave = -1;
+        for (int o = 0; o < 5; o++)
+          if (added[o] && added_out < 0 && leave_cycle[o].exists(tag)) begin
+            added_out = o;
+            added_leave = leave_cycle[o][tag];
+          end
+        early_new++;
+        if (early_new <= 3)
+          report_order_miss({$sformatf("lookup_order: %s, class 1 flit accepted in cycle %0d left on %05b", name,
+                                       accepted, seen),
+                             added_out < 0 ? "" : $sformatf(" (on %s in cycle %0d)",
+                                                            added_out == PORT_LOCAL ? "loc_dep" :
+                                                                                      {port_name(added_out), "_tx"},
+                                                            added_leave),
+                             $sformatf(", expected %05b, as the data phase of class 1 write %0d of %0d %s %0d",
+                                       entry_outputs, after_move + 2, moves, "began in cycle",
+                                       data_start[move_write[after_move + 1]])});
+      end else begin
+        late_old++;
+        if (late_old <= 3)
+          report_order_miss({$sformatf("lookup_order: %s, class 1 flit accepted in cycle %0d left on %05b", name,
+                                       accepted, seen),
+                             $sformatf(", expected %05b, as class 1 write %0d was answered in cycle %0d",
+                                       entry_outputs, after_move + 1, data_end[move_write[after_move]])});
       end
     end
-    $display("lookup_order: %s, %0d flits between writes left later than the head latency of %0d cycles", name,
-             slow, LINK_TO_LINK_CYCLES);
-    if (slow > 3) report_error($sformatf("lookup_order: %0d flits between writes on %s left late", slow, name));
+    $display("lookup_order: %s, %0d writes, class 1 moved %0d times with data phases from cycle %0d to %0d", name,
+             total, moves, data_start[move_write[0]], data_start[move_write[moves - 1]]);
+    $display("lookup_order: %s, %0d class 1 flits before a later move took another route than the entry then %s",
+             name, early_new, "in effect");
+    $display("lookup_order: %s, %0d class 1 flits accepted 2 or more cycles after the last move, %0d %s", name,
+             checked_new, late_old, "took another route than its entry");
+    if (early_new > 3)
+      report_order_miss($sformatf("lookup_order: %s, %0d class 1 flits took a later entry early", name,
+                                  early_new));
+    if (late_old > 3)
+      report_order_miss($sformatf("lookup_order: %s, %0d class 1 flits missed a moved entry", name, late_old));
+    if (checked_new == 0)
+      report_order_miss($sformatf("lookup_order: %s, bench checked no class 1 flit after a move", name));
+
+    // head latency between writes, for streams that lose no slot
+    if (order_slots_allowed(classes, total) == 0) begin
+      slow = 0;
+      for (int j = 0; j < total; j++) begin
+        first = data_end[j] + 2;
+        last = j < total - 1 ? data_start[j + 1] - 5 : stop;
+        foreach (accept_log[port][k]) begin
+          if (accept_log[port][k].cycle < first || accept_log[port][k].cycle > last) continue;
+          tag = accept_log[port][k].tag;
+          latency = leave_cycle[straight].exists(tag) ? leave_cycle[straight][tag] - accept_log[port][k].cycle : -1;
+          if (latency != longint'(LINK_TO_LINK_CYCLES)) begin
+            slow++;
+            if (slow <= 3)
+              report_order_miss($sformatf("lookup_order: flit on %s accepted in cycle %0d, %0d cycles after %s %s",
+                                     name, accept_log[port][k].cycle, accept_log[port][k].cycle - data_end[j],
+                                     $sformatf("write %0d", j),
+                                     $sformatf("was answered, left on %s_tx after %0d cycles, expected %0d",
+                                               port_name(straight), latency, LINK_TO_LINK_CYCLES)));
+          end
+        end
+      end
+      $display("lookup_order: %s, %0d flits between writes left later than the head latency of %0d cycles", name,
+               slow, LINK_TO_LINK_CYCLES);
+      if (slow > 3) report_order_miss($sformatf("lookup_order: %0d flits between writes on %s left late", slow, name));
+    end
 
     // lost slots
     first = data_start[0] - WINDOW_LEAD;
-    last = data_end[writes] + WINDOW_TAIL;
+    last = data_end[total - 1] + WINDOW_TAIL;
     served = credits_between(port, first, last);
-    $display("lookup_order: %s returned %0d credits in cycles %0d to %0d with %0d writes", name, served, first,
-             last - 1, writes + 1);
-    if (longint'(served) < last - first - longint'(writes + 1))
-      report_error($sformatf("lookup_order: %s lost %0d flit slots in cycles %0d to %0d, expected at most %0d %s",
-                             name, last - first - longint'(served), first, last - 1, writes + 1,
+    lost = last - first - longint'(served);
+    allowed = order_slots_allowed(classes, total);
+    $display("lookup_order: %s returned %0d credits in cycles %0d to %0d with %0d writes, %0d slots lost, %0d allowed",
+             name, served, first, last - 1, total, lost, allowed);
+    if (lost > allowed)
+      report_order_miss($sformatf("lookup_order: %s lost %0d flit slots in cycles %0d to %0d, expected at most %0d %s",
+                             name, lost, first, last - 1, allowed,
                              $sformatf("(first in%s)", credit_gaps(port, first, last))));
+
+    // Four classes may lose their slot at the first write only, which is over well before this window.
+    if (classes == 4) begin
+      first = data_end[0] + WINDOW_TAIL;
+      lost = last - first - longint'(credits_between(port, first, last));
+      $display("lookup_order: %s, %0d slots lost in cycles %0d to %0d after the first write, 0 allowed", name, lost,
+               first, last - 1);
+      if (lost > 0)
+        report_order_miss($sformatf("lookup_order: %s lost %0d flit slots in cycles %0d to %0d after the first %s",
+                               name, lost, first, last - 1,
+                               $sformatf("(first in%s)", credit_gaps(port, first, last))));
+    end
   endtask
 
-  // Class 1 and 2 leave straight on from both inputs at (10,10). The moved class 1 adds the Y outputs and the
-  // deposit port from xm, and the deposit port from ym. Each input unit has its own route cache, so the Y
-  // partition's inputs need a stream of their own.
+  // From xm and ym at (10,10) classes 1 to 5 leave straight on, and they differ only in the X range so that each
+  // takes a lookup of its own. The moved class 1 adds the Y outputs and the deposit port from xm, and the deposit
+  // port from ym. Each input unit has its own route cache, so the Y partition's inputs need a stream of their own.
   task automatic run_lookup_order();
     int          writes [3] = '{8, 19, 30};
     int          y_writes [2] = '{11, 26};
+    int          few_classes [2] = '{3, 4};
     logic [27:0] first_entry;
     logic [27:0] moved_entry;
     for (int p = 0; p < 5; p++) partners[p].link_latency = 0;
@@ -2021,15 +2128,25 @@ module tonalite_mdu_tb;
     moved_entry = class_encode(5'd8, 5'd12, 5'd8, 5'd12, 1'b0, 1'b0, 1'b1, 1'b1);
     write_class(1, first_entry);
     write_class(2, class_encode(5'd20, 5'd21, 5'd3, 5'd3, 1'b0, 1'b0, 1'b1, 1'b1));
+    for (int c = 3; c <= 5; c++) write_class(c, class_encode(5'd20, 5'(19 + c), 5'd3, 5'd3, 1'b0, 1'b0, 1'b0, 1'b1));
     enable_router("lookup_order");
     foreach (writes[k]) begin
       if (k > 0) write_class(1, first_entry);
-      lookup_order_series(PORT_XM, writes[k], first_entry, moved_entry);
+      lookup_order_series(PORT_XM, 2, writes[k], 1, ORDER_WRITES_FROM, first_entry, moved_entry);
     end
     foreach (y_writes[k]) begin
       write_class(1, first_entry);
-      lookup_order_series(PORT_YM, y_writes[k], first_entry, moved_entry);
+      lookup_order_series(PORT_YM, 2, y_writes[k], 1, ORDER_WRITES_FROM, first_entry, moved_entry);
     end
+    foreach (few_classes[k]) begin
+      write_class(1, first_entry);
+      lookup_order_series(PORT_XM, few_classes[k], 12, 1, ORDER_WRITES_FROM, first_entry, moved_entry);
+    end
+
+    // Five classes in turn at one flit a cycle through about 80 writes of unused classes, then class 1 moves and
+    // moves back among further ones.
+    write_class(1, first_entry);
+    lookup_order_series(PORT_XM, 5, 80, 6, ORDER_LONG_LEAD, first_entry, moved_entry);
   endtask
 
   // router reset and link restarts

@@ -65,16 +65,18 @@ The main open items are:
   item goes on a pending row whose reason starts with 'tool:', with `make flat-timing` standing in.
 - The hand-off views of the top (LEF, Liberty at SS and FF, SDC per mode) are built by `make final-top`, but have run
   only on a placed top, not on a routed one.
-- An input that streams five or more classes in turn at full rate still falls a lookup behind at every table write
-  until its stream pauses (design review R6), and a credit spacing above 2,048 cycles can still starve a flit that
-  enters a ring (design review B).
+- An input that streams five or more classes in turn at full rate loses one flit slot at each table write, as the
+  interface specification allows, and its lookups stay a cycle further behind after each until the stream pauses or
+  its multicast region fills. Every flit still takes the entry that stood when it arrived (design review R6).
+- A credit spacing above 2,048 cycles can still starve a flit that enters a ring (design review B).
 
 ## RTL freeze
 
-The RTL proposed for freezing at c498268 has been superseded. Commit 1639773 mends the starvation guard and the class
-lookups, and the layout of every level is being redone on it. We propose to freeze the RTL at 1639773 once the top
-has been laid out and signed off on it. Two limits stand and are listed: streams of five or more classes in turn
-(R6) and credit spacings above 2,048 cycles (B). The floorplans that the freeze would fix are these.
+The RTL proposed for freezing at c498268 has been superseded. Commit 1639773 mended the starvation guard and the class
+lookups, and the twelfth pass (runs/twelfth-pass.rst) makes a table write wait at each table until the flits that
+arrived before it have been looked up, so that they take the old entry whatever the number of classes in turn. We
+propose to freeze the RTL of the twelfth pass once the top has been laid out and signed off on it. One limit stands
+and is listed: credit spacings above 2,048 cycles (B). The floorplans that the freeze would fix are these.
 
 | outline | size | utilization |
 |---|---|---|
