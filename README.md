@@ -7,54 +7,48 @@ hardened port partitions (`mdu_port_ew` twice, `mdu_port_ns` twice) in a pinwhee
 
 ![Top level after placement, eleventh pass: four partitions in a pinwheel around the centre, which holds the top's logic and its 17 SRAMs; the four channel mouths between partitions hold no cells](runs/pictures/tonalite_mdu_eleventh_place.png)
 
-**The design is not signed off.** The RTL changed at 1639773 (the starvation guard and the class lookups, design
-review B and R6), so every level is being laid out again on it (runs/eleventh-pass.rst). Both partitions were rebuilt
-from synthesis on the new RTL. `mdu_port_ns` ends `signoff run` with SIGNOFF PASS (28 checks). `mdu_port_ew` ends with
-SIGNOFF FAIL on setup alone, -5.9 ps on 3 endpoints after a second run of the patch stage's setup repair (-61.6 ps on
-the first, whose repair still cloned gates); it is listed in signoff/pending. The top of this pass
-has been placed, clocked and routed globally on partition views of the previous RTL; it has not been routed in detail or signed off. The top's figures in the table therefore still come from the
-ninth pass, a layout of the RTL before 1639773, and are marked so. The table gives each target's latest measured figure
-and the run that made it. Every figure that involves the SRAMs rests on their abstract models and is an estimate.
+**The design is not signed off.** The RTL changed at 7806972 (class table writes wait for older lookups, design
+review R6), and both partitions were laid out again on it (twelfth pass, runs/twelfth-pass.rst). `mdu_port_ns` and
+`mdu_port_ew` each end `signoff run` with SIGNOFF PASS. The top of this pass has been synthesized, placed and clocked
+on the partitions' views; it has not been routed or signed off, so the top's figures in the table still come from
+the ninth pass, a layout of the RTL before 1639773, and are marked so. The table gives each target's latest measured
+figure and the run that made it. Every figure that involves the SRAMs rests on their abstract models and is an
+estimate.
 
 ## Targets and measured results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` -5.9 ps on 3 endpoints (sign-off, second patch run) and `mdu_port_ns` +8.2 ps (eleventh pass); top of the eleventh pass at global route: -345.9 ps on 4,860 endpoints before repair, -244.2 ps on 3,157 after it (repair's own measure, not sign-off); routed top of the ninth pass (previous RTL) before its ECO: -187.3 ps on 192 endpoints | sign-off of both partitions, eleventh pass (1639773, runs/signoff/mdu_port_*-eleventh.txt); runs/eleventh-pass.rst; runs/top-ninth-pass.rst | met in both partitions; open at the top |
-| hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+8.9 ps and +10.0 ps, eleventh pass); routed top of the ninth pass (previous RTL): -75.0 ps at FF on 650 endpoints, -79.2 ps at SS (scan hops into the local input's head registers) and -51.7 ps at SS on 1,434 link outputs | sign-off of both partitions, eleventh pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
-| fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | both partitions met in capture and shift at every corner (eleventh pass). Link and chain pins are timed in test from the scan clock of the partition or level behind them at every level (1639773); the top has not been signed off on that definition | sign-off of both partitions, eleventh pass | met in both partitions; open at the top |
-| throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check of both partitions, eleventh pass | met in RTL simulation |
-| head latency | at most 10 cycles | 6 cycles at STAGE_DEPTH 1 (8 at 3) | sign-off bench check, eleventh pass; `make -f tb/bench.mk bench` at STAGE_DEPTH 3 | met in RTL simulation |
-| cells per level | at most 38,000 | `mdu_port_ew` 31,215 and `mdu_port_ns` 30,819 routed (eleventh pass); top 44,818 routed (ninth pass, previous RTL, with 4,502 hold buffers from the clock stage) | runs/eleventh-pass.rst, runs/top-ninth-pass.rst | met in the partitions; over the ceiling at the top |
+| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +16.5 ps and `mdu_port_ns` +6.4 ps (sign-off, twelfth pass); top of the twelfth pass after the clock tree: -60.4 ps (flow's estimate); top of the eleventh pass at global route: -244.2 ps on 3,157 endpoints after repair (repair's own measure); routed top of the ninth pass (previous RTL) before its ECO: -187.3 ps on 192 endpoints | sign-off of both partitions, twelfth pass (7806972, runs/signoff/mdu_port_*-twelfth.txt); runs/twelfth-pass.rst; runs/eleventh-pass.rst; runs/top-ninth-pass.rst | met in both partitions; open at the top |
+| hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+10.0 ps on `mdu_port_ew` and +5.2 ps on `mdu_port_ns`, twelfth pass); routed top of the ninth pass (previous RTL): -75.0 ps at FF on 650 endpoints, -79.2 ps at SS (scan hops into the local input's head registers) and -51.7 ps at SS on 1,434 link outputs | sign-off of both partitions, eleventh pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
+| fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | both partitions met in capture and shift at every corner (twelfth pass). Link and chain pins are timed in test from the scan clock of the partition or level behind them at every level (1639773); the top has not been signed off on that definition | sign-off of both partitions, eleventh pass | met in both partitions; open at the top |
+| throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check of both partitions, twelfth pass | met in RTL simulation |
+| head latency | at most 10 cycles | 6 cycles at STAGE_DEPTH 1 (8 at 3) | sign-off bench check, twelfth pass; `make -f tb/bench.mk bench` at STAGE_DEPTH 3 | met in RTL simulation |
+| cells per level | at most 38,000 | `mdu_port_ew` 30,100 and `mdu_port_ns` 30,705 routed (twelfth pass); top 44,818 routed (ninth pass, previous RTL, with 4,502 hold buffers from the clock stage) | runs/eleventh-pass.rst, runs/top-ninth-pass.rst | met in the partitions; over the ceiling at the top |
 | whole design | about 95,000 instances | about 168,900 standard cells (both partitions of the eleventh pass twice each and the ninth pass's top of 44,818; taps, decaps and fill aside); 119,100 at synthesis | runs/eleventh-pass.rst, runs/top-ninth-pass.rst, runs/first-synthesis.rst | open: well above the plan |
 | scan | 8 chains a level, at most 900 flops | 8 chains of at most 564 flops in each partition and of at most 693 at the top (eleventh pass, from the stitch); `make scan-shift` flushed all 40 chains on the ninth pass's final netlists and has not run on the eleventh | scan stitch, eleventh pass; `make scan-shift`, ninth pass (runs/top-ninth-pass.rst) | met at the stitch; flush not rerun |
-| Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 5.4% and `mdu_port_ns` 4.9% routed (eleventh pass); top 4.4% routed (ninth pass) | runs/eleventh-pass.rst, runs/top-ninth-pass.rst | met |
+| Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 5.8% and `mdu_port_ns` 3.8% routed (twelfth pass); top 4.4% routed (ninth pass) | runs/eleventh-pass.rst, runs/top-ninth-pass.rst | met |
 | partition utilization | 56% at floorplan | 56.4% (176.31 x 52.38 um, both levels) | `scripts/check_targets.tcl` | met |
 | top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; the routed top of the ninth pass leaves 100 router violations, 70 of them at the partitions' inner edges |
-| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | both partitions within 0.8% on both rails (eleventh pass); routed top of the ninth pass 2.35% on VDD and 2.12% on VSS at the wclk driver of input SRAM slice 5 | sign-off of both partitions, eleventh pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
+| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | both partitions within 0.8% on both rails (twelfth pass); routed top of the ninth pass 2.35% on VDD and 2.12% on VSS at the wclk driver of input SRAM slice 5 | sign-off of both partitions, eleventh pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
 | static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.398% VDD, 0.344% VSS, `mdu_port_ns` 0.505%, 0.483%, top 1.570%, 1.432%, all routed, on the top's shift activity (ninth pass, previous RTL; not run on the eleventh) | `make shift-ir`, ninth pass (97740ad, runs/top-ninth-pass.rst) | met on the ninth pass; not rerun |
-| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ns`: SIGNOFF PASS (28 checks); `mdu_port_ew`: SIGNOFF FAIL (setup -5.9 ps on 3 endpoints, every other check passed) (eleventh pass, recorded). Top: not signed off on the new RTL; its last sign-off (ninth pass, previous RTL) was SIGNOFF OPEN with 22 checks passed | runs/signoff/mdu_port_ns-eleventh.txt, runs/signoff/mdu_port_ew-eleventh.txt, runs/signoff/tonalite_mdu-ninth.txt, runs/signoff.csv | `mdu_port_ns` signed off; `mdu_port_ew` and the top open |
+| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ns`: SIGNOFF PASS (28 checks); `mdu_port_ew`: SIGNOFF PASS (27 checks) (twelfth pass, recorded). Top: not signed off on the new RTL; its last sign-off (ninth pass, previous RTL) was SIGNOFF OPEN with 22 checks passed | runs/signoff/mdu_port_ns-twelfth.txt, runs/signoff/mdu_port_ew-twelfth.txt, runs/signoff/tonalite_mdu-ninth.txt, runs/signoff.csv | both partitions signed off; the top open |
 
 Function is checked by the twelve runs of the top-level testbench, which pass at STAGE_DEPTH 1 and 3
-(`make -f tb/bench.mk bench`, and sign-off's bench check on both partitions of the eleventh pass). `starvation` and
-`lookup_order` fail on the RTL before 1639773. On the eleventh pass sign-off's coverage check reads 99.5% of lines and
-98.7% of branches on `mdu_port_ns`, and `signoff run`'s mutation check catches 27 of 30 mutants and 16 of 20 control
-mutants on `mdu_port_ns` (on the bench before the `ym` stream below) and 29 of 30 and 18 of 20 on `mdu_port_ew` (with
-it). The survivors are listed as misses: two in the input unit's
-route cache on `mdu_port_ns` (`cache_known` stuck at 1 and a cache hit never taken), because `lookup_order` streams
-its alternating classes only on an X input; `go_west` stuck at 0 in the X+ continuation of the route function; bit 3
-of `owed` in the credit return; and, as on earlier passes, two per-entry writes of the input unit that no flit
-reaches after a reset. After those runs `lookup_order` gained the same alternating-class stream on `ym`, which fails
-on planted copies of both cache survivors and of bit 3 of `owed` for VC 2; sign-off's mutation check has run on it only on
-`mdu_port_ew`, where bit 3 of `owed` still survives.
+(`make -f tb/bench.mk bench`, and sign-off's bench check on both partitions of the twelfth pass). `starvation` fails
+on the RTL before 1639773 and `lookup_order` on the RTL before 7806972. On the twelfth pass `signoff run`'s coverage
+and mutation checks pass on both partitions. The survivors are listed as misses: bit 3 of `owed` in the credit return;
+the per-entry write of `entry_side`, which no flit reaches after a reset; `go_west` in the X+ continuation of the route
+function on `mdu_port_ns`, where it cannot be reached; the stale-class guard of the route copies (`in_class ==
+stale_class` and `in_stale` stuck at 0), because no run makes a flit of a written class meet the route copies while
+the write still waits; and, on `mdu_port_ns`, bit 21 of the pending write data stuck at 1 and the pending write's load
+enable stuck at 0.
 The main open items are:
 
-- The top has not been laid out to the end on the new RTL. On a fresh placement its first global route overflowed
-  beside the south channel mouth, where hold buffers of the local port's inputs stood; with the mouths kept free of
-  cells the same route leaves 83 congested edges. Setup at the global-route stage starts at -345.9 ps on 4,860
-  endpoints (crossbar inputs of `u_port_ym`) against -156.9 ps on the tenth pass, and its repair ended at -244.2 ps on 3,157 endpoints with no
-  congested edge left (runs/eleventh-pass.rst). Its detailed route was stopped by the end of the session after two
-  rounds (57,074 and 27,093 violations).
+- The top has not been routed on the new RTL. On the twelfth pass it was placed (setup met on the flow's estimate) and
+  clocked (-60.4 ps, 45,024 cells), on views of the partitions before their patch stage. On the eleventh pass its
+  global-route stage ended at -244.2 ps on 3,157 endpoints at the crossbar inputs of `u_port_ym`, whose wires cross
+  the channel above it that the local port's input flops and their hold buffers fill (runs/eleventh-pass.rst).
 - The top's sign-off figures in the table are those of the ninth pass, a layout of the RTL before 1639773: setup
   -187.3 ps, hold -79.2 ps, 100 router violations (70 at the partitions' inner edges, with 4 LVS shorts and 13 DRC
   markers), static IR 2.35% against 1.6%, 44,818 cells against 38,000, and 4,285 ports with no buffer.
