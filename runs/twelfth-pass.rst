@@ -55,8 +55,17 @@ partition); the per-entry write of ``entry_side`` (both); and, new on this
 RTL, the stale-class guard of the route copies (``in_class == stale_class``
 stuck at 0 and ``in_stale`` stuck at 0, both levels), bit 21 of the pending
 write data stuck at 1, and the pending write's load enable stuck at 0
-(``mdu_port_ns``). No bench run yet makes a flit of a written class arrive
-after the write while the write still waits and the route copies serve it.
+(``mdu_port_ns``). After those runs ``lookup_order`` gained three cases on the local input,
+whose 32-entry multicast region lets a write wait long enough to be seen at
+the pins: a class 1 flit sent while the last flit ahead of a move of class 1
+is looked up meets the route copies in the last slot, in the write slot, or
+through a shared lookup. Each must leave with the new entry. All three fail
+on planted copies with either guard survivor and pass on the RTL at
+STAGE_DEPTH 1 and 3. On ``xm`` the backlog stops at 12, so a waiting write
+ends before any flit that the pins can hold to the new entry arrives. The
+send cycle was found by experiment and lands 3 to 4 cycles inside the bound,
+so a later change of the pipeline's timing can leave the cases passing
+without reaching the copies. Sign-off's mutation check has not run on them.
 
 Bench
 -----

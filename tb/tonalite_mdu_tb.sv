@@ -2113,6 +2113,113 @@ module tonalite_mdu_tb;
     end
   endtask
 
+  // Route copies against a waiting write. CLASS reads take lookup slots from the local input while it streams five
+  // classes in turn, so its multicast region fills with flits that wait for their lookups. The stream then ends in
+  // a tail of known classes, class 1 moves, and a class 1 probe arrives as the last flit ahead of the write is
+  // looked up. The input then holds the old class 1 route among its copies, or in the lookup of that last flit.
+  localparam int COPY_READS = 24;
+  localparam longint COPY_LEAD = 60;
+
+  // A write is carried out at least 35 cycles before its OKAY and reaches the tables 2 cycles later. Only a flit
+  // accepted within 4 cycles of that may take either entry.
+  localparam longint COPY_NEW_BEFORE_OKAY = 35 - 2 - 5;
+
+  task automatic route_copy_case(input string name, input int tail [$], input int uncredited,
+                                 input logic [27:0] old_entry, input logic [27:0] new_entry);
+    logic [519:0] flit;
+    logic [31:0]  data;
+    logic [31:0]  probe_tag;
+    logic [31:0]  tag;
+    logic [4:0]   old_outputs;
+    logic [4:0]   new_outputs;
+    logic [4:0]   seen;
+    longint       data_start;
+    longint       data_end;
+    longint       accepted;
+    longint       probe_accept;
+    int           accept_base;
+    int           credit_base;
+    int           older;
+    bit           error;
+    bit           writing;
+    bit           sent;
+    write_class(1, old_entry);
+    old_outputs = multicast_outputs(old_entry, PORT_LOCAL, node_x, node_y);
+    new_outputs = multicast_outputs(new_entry, PORT_LOCAL, node_x, node_y);
+    accept_base = accept_log[PORT_LOCAL].size();
+    credit_base = credit_log[PORT_LOCAL].size();
+    for (int c = 1; c <= 5; c++) source.stream_multicast(PORT_LOCAL, c);
+    source.stream_in_turn[PORT_LOCAL] = 1'b1;
+    streams_on = 1'b1;
+    wait_cycles(COPY_LEAD);
+    for (int k = 0; k < COPY_READS; k++)
+      ahb_read(REG_CLASS + 12'(4 * (ORDER_UNUSED_FIRST + k % 20)), 1'b0, data, error);
+
+    // tail and move
+    streams_on = 1'b0;
+    source.stream_stop();
+    partners[PORT_LOCAL].send_queue[2].delete();
+    foreach (tail[k]) source.send_multicast(PORT_LOCAL, tail[k]);
+    writing = 1'b1;
+    fork
+      begin
+        write_class(1, new_entry);
+        writing = 1'b0;
+      end
+    join_none
+
+    // A flit that waits for no lookup returns its credit RECEIVE_SHARE_CYCLES after it is accepted, so while the
+    // input drains one lookup a cycle, the count of uncredited flits tells how many lookups are left. The count is
+    // read on the falling edge, after the pin logs of the cycle.
+    sent = 1'b0;
+    probe_tag = 32'h0;
+    while (writing) begin
+      @(negedge clk);
+      if (!sent && partners[PORT_LOCAL].queued_total() == 0 &&
+          (accept_log[PORT_LOCAL].size() - accept_base) - (credit_log[PORT_LOCAL].size() - credit_base) <=
+          uncredited) begin
+        flit = source.multicast_flit(PORT_LOCAL, 1);
+        probe_tag = flit_tag(flit);
+        partners[PORT_LOCAL].push(flit);
+        sent = 1'b1;
+      end
+    end
+    data_start = u_ahb.data_start_cycle;
+    data_end = u_ahb.data_end_cycle;
+    drain(name);
+
+    // The probe takes the new entry, and class 1 flits well ahead of the write the old one.
+    probe_accept = -1;
+    older = 0;
+    for (int k = accept_base; k < accept_log[PORT_LOCAL].size(); k++) begin
+      if (accept_log[PORT_LOCAL][k].class_index != 1) continue;
+      tag = accept_log[PORT_LOCAL][k].tag;
+      accepted = accept_log[PORT_LOCAL][k].cycle;
+      seen = 5'd0;
+      for (int o = 0; o < 5; o++) if (leave_cycle[o].exists(tag)) seen[o] = 1'b1;
+      if (sent && tag == probe_tag) begin
+        probe_accept = accepted;
+        if (accepted < data_end - COPY_NEW_BEFORE_OKAY)
+          report_order_miss($sformatf("lookup_order: %s, bench sent the class 1 probe in cycle %0d, %s %0d", name,
+                                      accepted, "too close to the write answered in cycle", data_end));
+        else if (seen != new_outputs)
+          report_order_miss($sformatf("lookup_order: %s, class 1 flit accepted in cycle %0d left on %05b, %s %s %0d",
+                                      name, accepted, seen, $sformatf("expected %05b", new_outputs),
+                                      "as the class 1 write was carried out before its OKAY in cycle", data_end));
+      end else if (accepted <= data_start - 5) begin
+        older++;
+        if (seen != old_outputs)
+          report_order_miss($sformatf("lookup_order: %s, class 1 flit accepted in cycle %0d left on %05b, %s %s %0d",
+                                      name, accepted, seen, $sformatf("expected %05b", old_outputs),
+                                      "as the data phase of the class 1 write began in cycle", data_start));
+      end
+    end
+    $display("lookup_order: %s, class 1 write in cycles %0d to %0d, probe accepted in cycle %0d, %0d older %s", name,
+             data_start, data_end, probe_accept, older, "class 1 flits checked");
+    if (probe_accept < 0)
+      report_order_miss($sformatf("lookup_order: %s, class 1 probe not accepted before the write was answered", name));
+  endtask
+
   // From xm and ym at (10,10) classes 1 to 5 leave straight on, and they differ only in the X range so that each
   // takes a lookup of its own. The moved class 1 adds the Y outputs and the deposit port from xm, and the deposit
   // port from ym. Each input unit has its own route cache, so the Y partition's inputs need a stream of their own.
@@ -2147,6 +2254,12 @@ module tonalite_mdu_tb;
     // moves back among further ones.
     write_class(1, first_entry);
     lookup_order_series(PORT_XM, 5, 80, 6, ORDER_LONG_LEAD, first_entry, moved_entry);
+
+    // The probe meets the copies in the last lookup slot ahead of the write, in the write's own slot, and behind a
+    // class 1 flit whose lookup it could share.
+    route_copy_case("copies in the last slot", '{1, 2, 3}, RECEIVE_SHARE_CYCLES + 2, first_entry, moved_entry);
+    route_copy_case("copies in the write slot", '{1, 2, 3}, RECEIVE_SHARE_CYCLES + 1, first_entry, moved_entry);
+    route_copy_case("shared lookup", '{2, 3, 4, 1}, RECEIVE_SHARE_CYCLES + 2, first_entry, moved_entry);
   endtask
 
   // router reset and link restarts

@@ -40,8 +40,10 @@ on the RTL before 1639773 and `lookup_order` on the RTL before 7806972. On the t
 and mutation checks pass on both partitions. The survivors are listed as misses: bit 3 of `owed` in the credit return;
 the per-entry write of `entry_side`, which no flit reaches after a reset; `go_west` in the X+ continuation of the route
 function on `mdu_port_ns`, where it cannot be reached; the stale-class guard of the route copies (`in_class ==
-stale_class` and `in_stale` stuck at 0), because no run makes a flit of a written class meet the route copies while
-the write still waits; and, on `mdu_port_ns`, bit 21 of the pending write data stuck at 1 and the pending write's load
+stale_class` and `in_stale` stuck at 0), since no run then made a flit of a written class meet the route copies while
+the write still waits. After those sign-off runs `lookup_order` gained three such cases on the local input, which fail
+on planted copies of both guard survivors and pass on the RTL at STAGE_DEPTH 1 and 3; sign-off's mutation check has
+not run on them. The last survivors are, on `mdu_port_ns`, bit 21 of the pending write data stuck at 1 and the pending write's load
 enable stuck at 0.
 The main open items are:
 
