@@ -155,14 +155,26 @@ run on the present RTL and layouts.
        is still synchronizing, so class 0 is written with zeros in all five
        tables. A router reset during the handshake answers ERROR but the
        write still lands. A write in the first cycle after ``fab_rst_n``
-       rises is lost and answered OKAY.
+       rises is lost and answered OKAY. A fabric reset during a ``CLASS``
+       write that still waits at a table also ended the 35-cycle spacing of
+       table accesses, so the first access after the reset reached the
+       table at once: a read returned the old entry before the write was
+       carried out, and a write ended the waiting one early.
      - The crossing's address and data registers take no fabric reset, an
        ERROR answer cancels the write, and the specification states the
-       first cycle in which each port accepts after each reset.
+       first cycle in which each port accepts after each reset. A table
+       access and its wait are cleared only when both resets are asserted,
+       and the wait answers its access only if the request stayed raised.
      - ``+test=fabric_reset`` and ``+test=router_reset``, each reset alone in
        the middle of an AHB transfer and an access in the first cycle after
-       it
-     - passes
+       it. ``fabric_reset`` ends with a local input streaming five classes
+       in turn while a ``CLASS`` write waits at its table, cut by fabric
+       resets of 2, 3 and 4 cycles and followed on edge F+2 by a read of
+       that class or a write of another
+     - passes. The part with the waiting write fails on the design before
+       the mend, on the class table's assertions and, with them off, on
+       the bench's read-back check. A second write ending the wait early is
+       caught by the assertion alone.
    * - R11
      - minor
      - In capture both top domains run on ``scan_clk_top`` through separate

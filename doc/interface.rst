@@ -1021,7 +1021,12 @@ the write's data phase with OKAY, depending on the phase of the two clocks.
 After a fabric reset, with edge F the first rising edge of ``fab_clk`` at
 which ``fab_rst_n`` is sampled high, the first address phase that the AHB
 slave accepts is the one sampled on edge F+2. The router side of the crossing
-is out of reset by then, so that access is answered normally.
+is out of reset by then, so that access is answered normally. A class table
+access that the router side carried out before or during the fabric reset is
+not cut by it. It still goes to every table and keeps its wait, and the next
+access is carried out only after that, so the first access after a fabric
+reset can take up to 35 ``clk`` cycles more than usual. The interrupted
+access itself is never answered.
 
 Ordering
 --------

@@ -587,7 +587,8 @@ interface specification. Its ten runs pass on the RTL.
    * - ``fabric_reset``
      - register rules, enable set and cleared under traffic, fabric resets
        in mid-write, the first access after each reset, accesses during a
-       router reset
+       router reset, fabric resets while a class write waits at the local
+       input's table
      -
    * - ``enable_drop``
      - our own ``enable`` cleared, for 40 cycles and back to back, while

@@ -4,6 +4,11 @@
 // falls, and this handshake is reset only by the fabric reset. An access has effect only when all three router reset
 // stages show no reset, so a table write launched here lands in every table before any level enters reset. CTRL and
 // NODE are cleared only while both resets are asserted.
+//
+// A class table access, once executed, is carried out whole: its table strobes and the wait that spaces table accesses
+// are cleared only while both resets are asserted, so a fabric reset neither cuts them nor lets the next access reach a
+// table while a write still waits there. The wait answers the access only if its request stayed raised throughout; a
+// request that a fabric reset withdrew is not answered, and the next request is carried out when the wait ends.
 module mdu_cfg
   import mdu_pkg::*;
 (
@@ -69,6 +74,8 @@ module mdu_cfg
   logic       table_wait;
   logic [5:0] table_wait_time;
   logic       table_read;
+  logic       table_done;
+  logic       table_answer;
 
   assign word = cross_addr;
   assign router_ready = router_sync_n && router_dist_n && router_n;
@@ -150,11 +157,39 @@ module mdu_cfg
     end
   end
 
-  // handshake and table access
+  // handshake
   always_ff @(posedge clk) begin
     if (!fab_n) begin
       cross_ack <= 1'b0;
       cross_error <= 1'b0;
+      table_answer <= 1'b0;
+    end else begin
+      if (execute) begin
+        cross_error <= !router_ready;
+        if (router_ready && is_class) begin
+          table_answer <= 1'b1;
+        end else begin
+          cross_ack <= 1'b1;
+        end
+      end else if (table_wait) begin
+        if (!req_seen) begin
+          table_answer <= 1'b0;
+        end
+        if (table_done) begin
+          cross_ack <= table_answer && req_seen;
+          table_answer <= 1'b0;
+        end
+      end else if (!req_seen) begin
+        cross_ack <= 1'b0;
+      end
+    end
+  end
+
+  // table access and the wait that follows it
+  assign table_done = table_wait_time == (table_read ? TABLE_READ_WAIT : TABLE_WRITE_WAIT);
+
+  always_ff @(posedge clk) begin
+    if (!router_n && !fab_n) begin
       cfg_table_we <= 1'b0;
       cfg_table_re <= 1'b0;
       table_wait <= 1'b0;
@@ -163,23 +198,15 @@ module mdu_cfg
     end else begin
       cfg_table_we <= execute && router_ready && cross_write && is_class;
       cfg_table_re <= execute && router_ready && !cross_write && is_class;
-      if (execute) begin
-        cross_error <= !router_ready;
-        if (router_ready && is_class) begin
-          table_wait <= 1'b1;
-          table_wait_time <= '0;
-          table_read <= !cross_write;
-        end else begin
-          cross_ack <= 1'b1;
-        end
+      if (execute && router_ready && is_class) begin
+        table_wait <= 1'b1;
+        table_wait_time <= '0;
+        table_read <= !cross_write;
       end else if (table_wait) begin
         table_wait_time <= table_wait_time + 6'd1;
-        if (table_wait_time == (table_read ? TABLE_READ_WAIT : TABLE_WRITE_WAIT)) begin
+        if (table_done) begin
           table_wait <= 1'b0;
-          cross_ack <= 1'b1;
         end
-      end else if (!req_seen) begin
-        cross_ack <= 1'b0;
       end
     end
   end

@@ -2884,6 +2884,194 @@ module tonalite_mdu_tb;
     node_y = 5'd0;
   endtask
 
+  // class table write cut by a fabric reset
+  localparam int CUT_CLASS = 1;
+  localparam int CUT_UNUSED_FIRST = 41;
+  localparam int CUT_UNUSED_COUNT = 19;
+  localparam int CUT_WRITES = 30;
+  localparam int CUT_NEXT_CLASS = 60;
+  localparam longint CUT_LEAD = 40;
+  localparam longint CUT_RESET_EDGES = 5;
+  localparam longint CUT_SECOND_READ = 60;
+  localparam longint CUT_RUN_ON = 100;
+
+  // The local input streams classes 1 to 5 in turn while unused classes are written, so each write costs it a
+  // lookup and its flits queue for theirs. The class 1 write sampled on fab_clk edge W then waits at the local
+  // table when the fabric reset cuts its transfer on edge W + 5, and the access sampled on edge F + 2 finds it
+  // still under way. With S the clk cycle in which that write's data phase began and R the one in which the access
+  // after the reset was answered, class 1 flits accepted in S - 5 or earlier take the old entry and those from
+  // R + 2 on take the entry that the reads show.
+  task automatic fabric_table_case(input int reset_cycles, input bit write_next, input logic [27:0] old_entry,
+                                   input logic [27:0] new_entry, inout int unused);
+    string       name;
+    string       outcome;
+    logic [27:0] next_entry;
+    logic [31:0] data;
+    logic [31:0] again;
+    logic [31:0] tag;
+    logic [4:0]  old_outputs;
+    logic [4:0]  new_outputs;
+    logic [4:0]  kept_outputs;
+    logic [4:0]  seen;
+    bit          error;
+    bit          carried;
+    int          ticket;
+    int          accept_base;
+    int          older;
+    int          later;
+    int          wrong;
+    longint      previous_address;
+    longint      write_fab;
+    longint      release_fab;
+    longint      write_start;
+    longint      answer_end;
+    longint      accepted;
+    longint      backlog;
+    name = $sformatf("fabric_table, %0d-cycle fabric reset, %s", reset_cycles,
+                     write_next ? $sformatf("CLASS[%0d] write", CUT_NEXT_CLASS) : "CLASS[1] read");
+    old_outputs = multicast_outputs(old_entry, PORT_LOCAL, node_x, node_y);
+    new_outputs = multicast_outputs(new_entry, PORT_LOCAL, node_x, node_y);
+    accept_base = accept_log[PORT_LOCAL].size();
+    for (int c = 1; c <= 5; c++) source.stream_multicast(PORT_LOCAL, c);
+    source.stream_in_turn[PORT_LOCAL] = 1'b1;
+    streams_on = 1'b1;
+    wait_cycles(CUT_LEAD);
+
+    // backlog from unused classes
+    for (int k = 0; k < CUT_WRITES; k++) begin
+      write_class(CUT_UNUSED_FIRST + unused % CUT_UNUSED_COUNT, source.random_valid_class());
+      unused++;
+      repeat ($urandom() % 7) @(posedge fab_clk);
+    end
+
+    // class 1 write, cut on edges W + 5 onwards
+    board.class_write_start(CUT_CLASS, new_entry);
+    previous_address = u_ahb.address_cycle;
+    ticket = ahb_post(1'b1, REG_CLASS + 12'(4 * CUT_CLASS), {4'h0, new_entry}, 0);
+    wait (u_ahb.address_cycle != previous_address);
+    write_fab = u_ahb.address_cycle;
+    write_start = u_ahb.data_start_cycle;
+    while (u_ahb.fab_cycle < write_fab + CUT_RESET_EDGES) @(negedge fab_clk);
+    links_must_stay_up = 1'b1;
+    fab_rst_n = 1'b0;
+    for (int k = 1; k < reset_cycles; k++) begin
+      @(negedge fab_clk);
+      if (k == 3) fab_reset_quiet_check = 1'b1;
+    end
+    fabric_reset_release(release_fab);
+    if (release_fab != write_fab + CUT_RESET_EDGES + longint'(reset_cycles))
+      report_error($sformatf("bench: %s released on fab_clk edge %0d, planned W + %0d with W %0d", name, release_fab,
+                             CUT_RESET_EDGES + longint'(reset_cycles), write_fab));
+    if (u_ahb.completed != ticket || !u_ahb.aborted)
+      report_error($sformatf("%s: the class 1 write was answered before the fabric reset cut it", name));
+
+    // access sampled on edge F + 2
+    if (write_next) begin
+      next_entry = source.random_valid_class();
+      board.class_write_start(CUT_NEXT_CLASS, next_entry);
+      ahb_transfer_at(1'b1, REG_CLASS + 12'(4 * CUT_NEXT_CLASS), {4'h0, next_entry},
+                      release_fab + longint'(FAB_FIRST_ADDRESS_EDGES - 1), data, error);
+      board.class_write_end(CUT_NEXT_CLASS, !error);
+      answer_end = u_ahb.data_end_cycle;
+      if (error) report_error($sformatf("%s: write on edge F + 2 answered ERROR", name));
+      ahb_check(REG_CLASS + 12'(4 * CUT_NEXT_CLASS), {4'h0, next_entry});
+      ahb_read(REG_CLASS + 12'(4 * CUT_CLASS), 1'b0, data, error);
+    end else begin
+      ahb_transfer_at(1'b0, REG_CLASS + 12'(4 * CUT_CLASS), 32'h0, release_fab + longint'(FAB_FIRST_ADDRESS_EDGES - 1),
+                      data, error);
+      answer_end = u_ahb.data_end_cycle;
+      if (error) report_error($sformatf("%s: read on edge F + 2 answered ERROR", name));
+      wait_cycles(CUT_SECOND_READ);
+      ahb_read(REG_CLASS + 12'(4 * CUT_CLASS), 1'b0, again, error);
+      if (again !== data)
+        report_error($sformatf("%s: CLASS[1] read 0x%08h on edge F + 2 and 0x%08h %0d cycles later", name, data,
+                               again, CUT_SECOND_READ));
+    end
+
+    // whole or not at all
+    carried = data === {4'h0, new_entry};
+    if (!carried && data !== {4'h0, old_entry})
+      report_error($sformatf("%s: CLASS[1] after the cut write expected 0x%07h or 0x%07h seen 0x%08h", name,
+                             old_entry, new_entry, data));
+    board.class_write_end(CUT_CLASS, carried);
+    ahb_check(REG_CTRL, 32'h1);
+    ahb_check(REG_NODE, {19'h0, node_y, 3'h0, node_x});
+    wait_cycles(CUT_RUN_ON);
+    links_must_stay_up = 1'b0;
+    streams_on = 1'b0;
+    source.stream_stop();
+    drain(name);
+    board.check_drained(name);
+
+    // class 1 flits before and after the write
+    kept_outputs = carried ? new_outputs : old_outputs;
+    older = 0;
+    later = 0;
+    wrong = 0;
+    backlog = -1;
+    for (int k = accept_base; k < accept_log[PORT_LOCAL].size(); k++) begin
+      tag = accept_log[PORT_LOCAL][k].tag;
+      accepted = accept_log[PORT_LOCAL][k].cycle;
+      if (accepted <= write_start && leave_cycle[PORT_XP].exists(tag)) backlog = leave_cycle[PORT_XP][tag] - accepted;
+      if (accept_log[PORT_LOCAL][k].class_index != CUT_CLASS) continue;
+      seen = 5'd0;
+      for (int o = 0; o < 5; o++) if (leave_cycle[o].exists(tag)) seen[o] = 1'b1;
+      if (accepted <= write_start - 5) begin
+        older++;
+        if (seen != old_outputs) begin
+          wrong++;
+          if (wrong <= 3)
+            report_order_miss($sformatf("%s: class 1 flit accepted in cycle %0d left on %05b, expected %05b %s %0d",
+                                        name, accepted, seen, old_outputs,
+                                        "as the data phase of the cut write began in cycle", write_start));
+        end
+      end else if (accepted >= answer_end + 2) begin
+        later++;
+        if (seen != kept_outputs) begin
+          wrong++;
+          if (wrong <= 3)
+            report_order_miss($sformatf("%s: class 1 flit accepted in cycle %0d left on %05b, expected %05b %s %0d",
+                                        name, accepted, seen, kept_outputs,
+                                        "as the access after the reset was answered in cycle", answer_end));
+        end
+      end
+    end
+    outcome = "carried out";
+    if (!carried) outcome = "not carried out";
+    $display("%s: W %0d F %0d, class 1 write from cycle %0d %s, access after the reset answered in cycle %0d", name,
+             write_fab, release_fab, write_start, outcome, answer_end);
+    $display("%s: flits took %0d cycles from loc_inj to xp_tx when the write began, %0d older and %0d later %s", name,
+             backlog, older, later, "class 1 flits checked");
+    if (older == 0 || later == 0)
+      report_order_miss($sformatf("%s: bench checked %0d older and %0d later class 1 flits", name, older, later));
+
+    // old entry back for the next case
+    write_class(CUT_CLASS, old_entry);
+  endtask
+
+  // At node (10,10) classes 1 to 5 leave the local input on xp alone, and each takes a lookup of its own.
+  task automatic run_fabric_table();
+    int          reset_cycles [3] = '{3, 2, 4};
+    int          unused;
+    logic [27:0] old_entry;
+    logic [27:0] new_entry;
+    for (int p = 0; p < 5; p++) partners[p].link_latency = 0;
+    bring_up(5'd10, 5'd10);
+    for (int c = 1; c <= 5; c++) begin
+      write_class(c, class_encode(5'd20, 5'(19 + c), 5'd3, 5'd3, 1'b0, 1'b0, 1'b0, 1'b1));
+      if (multicast_outputs(board.class_entry(c), PORT_LOCAL, node_x, node_y) != 5'b00001)
+        report_error($sformatf("bench: class %0d does not route the local input to xp alone", c));
+    end
+    old_entry = board.class_entry(CUT_CLASS);
+    new_entry = class_encode(5'd20, 5'd26, 5'd3, 5'd3, 1'b0, 1'b0, 1'b0, 1'b1);
+    enable_router("fabric_table");
+    unused = 0;
+    foreach (reset_cycles[k]) begin
+      fabric_table_case(reset_cycles[k], 1'b0, old_entry, new_entry, unused);
+      fabric_table_case(reset_cycles[k], 1'b1, old_entry, new_entry, unused);
+    end
+  endtask
+
   initial begin
     wait_cycles(1);
     case (test)
@@ -2906,7 +3094,12 @@ module tonalite_mdu_tb;
       end
       "router_reset": run_router_reset();
       "enable_drop": run_enable_drop();
-      "fabric_reset": run_fabric_reset();
+      "fabric_reset": begin
+        run_fabric_reset();
+        power_up_again("fabric_reset");
+        run_fabric_table();
+      end
+      "fabric_table": run_fabric_table();
       default: report_error($sformatf("unknown test %s", test));
     endcase
     finish_run();

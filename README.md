@@ -36,7 +36,13 @@ estimate.
 
 Function is checked by the twelve runs of the top-level testbench, which pass at STAGE_DEPTH 1 and 3
 (`make -f tb/bench.mk bench`, and sign-off's bench check on both partitions of the twelfth pass). `starvation` fails
-on the RTL before 1639773 and `lookup_order` on the RTL before 7806972. On the twelfth pass `signoff run`'s coverage
+on the RTL before 1639773, `lookup_order` on the RTL before 7806972, and `fabric_reset` on the RTL before the mend of
+table accesses across a fabric reset (its last part, a `CLASS` write that waits at the local input's table while a
+fabric reset of 2, 3 or 4 cycles cuts its transfer, fails there on the class table's assertions). In that part a write
+on edge F+2 that would end the waiting write early is caught by the assertion alone, since the bench cannot tell which
+flits a write some 10 cycles early would move; a simulation without assertions, such as sign-off's mutation runs, does
+not see it. The bench never sees a cut write that is not carried out, because at the rated clocks it always reaches the
+router before the reset does. On the twelfth pass `signoff run`'s coverage
 and mutation checks pass on both partitions. The survivors are listed as misses: bit 3 of `owed` in the credit return;
 the per-entry write of `entry_side`, which no flit reaches after a reset; `go_west` in the X+ continuation of the route
 function on `mdu_port_ns`, where it cannot be reached; the stale-class guard of the route copies (`in_class ==
@@ -65,6 +71,11 @@ The main open items are:
   interface specification allows, and its lookups stay a cycle further behind after each until the stream pauses or
   its multicast region fills. Every flit still takes the entry that stood when it arrived (design review R6).
 - A credit spacing above 2,048 cycles can still starve a flit that enters a ring (design review B).
+- A fabric reset of two cycles can end on the router side before the fabric side has dropped its request, so the
+  router side may still carry out the access that the reset cut. For a `CLASS` access the acknowledge then stays low.
+  For any other register the router side raises its acknowledge for a few `clk` cycles, and at some phases of the two
+  clocks the fabric side could take it as the answer to the access sampled on edge F+2. This follows from the RTL and
+  has not been simulated, and no bench run covers it.
 
 ## RTL freeze
 
