@@ -88,3 +88,28 @@ the flow. Padding also costs the crossbar inputs the setup that the early
 launch now gives them. Most of the capped buffers go to the crossbar
 sources and the local input's write path, so the next step is to find out
 why repair spends them there while hundreds of misses remain.
+
+Route-copy cases on the link inputs
+-----------------------------------
+
+Sign-off's mutation check on both partitions still left the stale-class
+guard alive (``in_class == stale_class`` and ``in_stale`` stuck at 0),
+since ``lookup_order`` meets the route copies only on the local input. A
+partition holds one link input, so ``table_write`` now ends with the same
+three cases on ``xm`` and on ``ym``. A link input loses its lookup slots to
+writes of unused classes instead of reads, its backlog stops at 16 lookups,
+and its neighbour sends each credit in the cycle it arrives. The run takes
+17,582 cycles, passes at STAGE_DEPTH 1 and 3, and fails on planted copies
+of both mutants (the first in all six cases, the second in the last-slot
+and write-slot cases)::
+
+   ERROR run=table_write cycle=14732 table_write: ym copies in the last
+   slot, class 1 flit accepted in cycle 14645 left on 00100, expected 10100
+   as the class 1 write was carried out before its OKAY in cycle 14673
+
+``signoff run --only mutants`` then left on ``mdu_port_ns`` only ``go_west``,
+bit 3 of ``owed`` and the per-entry write of ``entry_side``, and on
+``mdu_port_ew``, run with the ``xm`` cases alone, bit 3 of ``owed`` and
+the ``entry_side`` write (runs/signoff/mdu_port_*-mutants-thirteenth.txt).
+The probe flits are accepted 0 to 2 cycles after the earliest cycle that
+the bench allows, so the cases have almost no slack in time.

@@ -2113,18 +2113,25 @@ module tonalite_mdu_tb;
     end
   endtask
 
-  // Route copies against a waiting write. CLASS reads take lookup slots from the local input while it streams five
-  // classes in turn, so its multicast region fills with flits that wait for their lookups. The stream then ends in
-  // a tail of known classes, class 1 moves, and a class 1 probe arrives as the last flit ahead of the write is
-  // looked up. The input then holds the old class 1 route among its copies, or in the lookup of that last flit.
+  // Route copies against a waiting write. Table accesses take lookup slots from an input while it streams five
+  // classes in turn, so its multicast region fills with flits that wait for their lookups. The local input loses
+  // its slots to CLASS reads, and a link input to writes of unused classes. The stream then ends in a tail of known
+  // classes, class 1 moves, and a class 1 probe arrives as the last flit ahead of the write is looked up. The input
+  // then holds the old class 1 route among its copies, or in the lookup of that last flit.
   localparam int COPY_READS = 24;
+  localparam int COPY_WRITES = 20;
   localparam longint COPY_LEAD = 60;
+
+  // A link input's region holds a backlog of about 16 lookups, which would not outlast the crossing of the class 1
+  // write. Its stream therefore runs on into the write's data phase, and the tail is in by this many cycles after
+  // the phase begins, just ahead of the write reaching the tables. Its partner also uses each credit at once.
+  localparam longint COPY_LINK_TAIL_END = 5;
 
   // A write is carried out at least 35 cycles before its OKAY and reaches the tables 2 cycles later. Only a flit
   // accepted within 4 cycles of that may take either entry.
   localparam longint COPY_NEW_BEFORE_OKAY = 35 - 2 - 5;
 
-  task automatic route_copy_case(input string name, input int tail [$], input int uncredited,
+  task automatic route_copy_case(input int port, input string name, input int tail [$], input int uncredited,
                                  input logic [27:0] old_entry, input logic [27:0] new_entry);
     logic [519:0] flit;
     logic [31:0]  data;
@@ -2133,6 +2140,7 @@ module tonalite_mdu_tb;
     logic [4:0]   old_outputs;
     logic [4:0]   new_outputs;
     logic [4:0]   seen;
+    longint       posted;
     longint       data_start;
     longint       data_end;
     longint       accepted;
@@ -2144,29 +2152,35 @@ module tonalite_mdu_tb;
     bit           writing;
     bit           sent;
     write_class(1, old_entry);
-    old_outputs = multicast_outputs(old_entry, PORT_LOCAL, node_x, node_y);
-    new_outputs = multicast_outputs(new_entry, PORT_LOCAL, node_x, node_y);
-    accept_base = accept_log[PORT_LOCAL].size();
-    credit_base = credit_log[PORT_LOCAL].size();
-    for (int c = 1; c <= 5; c++) source.stream_multicast(PORT_LOCAL, c);
-    source.stream_in_turn[PORT_LOCAL] = 1'b1;
+    old_outputs = multicast_outputs(old_entry, port, node_x, node_y);
+    new_outputs = multicast_outputs(new_entry, port, node_x, node_y);
+    accept_base = accept_log[port].size();
+    credit_base = credit_log[port].size();
+    for (int c = 1; c <= 5; c++) source.stream_multicast(port, c);
+    source.stream_in_turn[port] = 1'b1;
     streams_on = 1'b1;
     wait_cycles(COPY_LEAD);
-    for (int k = 0; k < COPY_READS; k++)
-      ahb_read(REG_CLASS + 12'(4 * (ORDER_UNUSED_FIRST + k % 20)), 1'b0, data, error);
+    if (port == PORT_LOCAL)
+      for (int k = 0; k < COPY_READS; k++)
+        ahb_read(REG_CLASS + 12'(4 * (ORDER_UNUSED_FIRST + k % 20)), 1'b0, data, error);
+    else
+      for (int k = 0; k < COPY_WRITES; k++) write_class(ORDER_UNUSED_FIRST + k % 20, source.random_valid_class());
 
     // tail and move
-    streams_on = 1'b0;
-    source.stream_stop();
-    partners[PORT_LOCAL].send_queue[2].delete();
-    foreach (tail[k]) source.send_multicast(PORT_LOCAL, tail[k]);
+    if (port == PORT_LOCAL) end_copy_stream(port, tail);
     writing = 1'b1;
+    posted = cycle;
     fork
       begin
         write_class(1, new_entry);
         writing = 1'b0;
       end
     join_none
+    if (port != PORT_LOCAL) begin
+      while (u_ahb.data_start_cycle < posted) @(negedge clk);
+      while (cycle < u_ahb.data_start_cycle + COPY_LINK_TAIL_END - 1 - longint'(tail.size())) @(negedge clk);
+      end_copy_stream(port, tail);
+    end
 
     // A flit that waits for no lookup returns its credit RECEIVE_SHARE_CYCLES after it is accepted, so while the
     // input drains one lookup a cycle, the count of uncredited flits tells how many lookups are left. The count is
@@ -2175,12 +2189,11 @@ module tonalite_mdu_tb;
     probe_tag = 32'h0;
     while (writing) begin
       @(negedge clk);
-      if (!sent && partners[PORT_LOCAL].queued_total() == 0 &&
-          (accept_log[PORT_LOCAL].size() - accept_base) - (credit_log[PORT_LOCAL].size() - credit_base) <=
-          uncredited) begin
-        flit = source.multicast_flit(PORT_LOCAL, 1);
+      if (!sent && partners[port].queued_total() == 0 &&
+          (accept_log[port].size() - accept_base) - (credit_log[port].size() - credit_base) <= uncredited) begin
+        flit = source.multicast_flit(port, 1);
         probe_tag = flit_tag(flit);
-        partners[PORT_LOCAL].push(flit);
+        partners[port].push(flit);
         sent = 1'b1;
       end
     end
@@ -2191,38 +2204,55 @@ module tonalite_mdu_tb;
     // The probe takes the new entry, and class 1 flits well ahead of the write the old one.
     probe_accept = -1;
     older = 0;
-    for (int k = accept_base; k < accept_log[PORT_LOCAL].size(); k++) begin
-      if (accept_log[PORT_LOCAL][k].class_index != 1) continue;
-      tag = accept_log[PORT_LOCAL][k].tag;
-      accepted = accept_log[PORT_LOCAL][k].cycle;
+    for (int k = accept_base; k < accept_log[port].size(); k++) begin
+      if (accept_log[port][k].class_index != 1) continue;
+      tag = accept_log[port][k].tag;
+      accepted = accept_log[port][k].cycle;
       seen = 5'd0;
       for (int o = 0; o < 5; o++) if (leave_cycle[o].exists(tag)) seen[o] = 1'b1;
       if (sent && tag == probe_tag) begin
         probe_accept = accepted;
         if (accepted < data_end - COPY_NEW_BEFORE_OKAY)
-          report_order_miss($sformatf("lookup_order: %s, bench sent the class 1 probe in cycle %0d, %s %0d", name,
+          report_order_miss($sformatf("%s: %s, bench sent the class 1 probe in cycle %0d, %s %0d", run_name, name,
                                       accepted, "too close to the write answered in cycle", data_end));
         else if (seen != new_outputs)
-          report_order_miss($sformatf("lookup_order: %s, class 1 flit accepted in cycle %0d left on %05b, %s %s %0d",
-                                      name, accepted, seen, $sformatf("expected %05b", new_outputs),
+          report_order_miss($sformatf("%s: %s, class 1 flit accepted in cycle %0d left on %05b, %s %s %0d",
+                                      run_name, name, accepted, seen, $sformatf("expected %05b", new_outputs),
                                       "as the class 1 write was carried out before its OKAY in cycle", data_end));
       end else if (accepted <= data_start - 5) begin
         older++;
         if (seen != old_outputs)
-          report_order_miss($sformatf("lookup_order: %s, class 1 flit accepted in cycle %0d left on %05b, %s %s %0d",
-                                      name, accepted, seen, $sformatf("expected %05b", old_outputs),
+          report_order_miss($sformatf("%s: %s, class 1 flit accepted in cycle %0d left on %05b, %s %s %0d",
+                                      run_name, name, accepted, seen, $sformatf("expected %05b", old_outputs),
                                       "as the data phase of the class 1 write began in cycle", data_start));
       end
     end
-    $display("lookup_order: %s, class 1 write in cycles %0d to %0d, probe accepted in cycle %0d, %0d older %s", name,
-             data_start, data_end, probe_accept, older, "class 1 flits checked");
+    $display("%s: %s, class 1 write in cycles %0d to %0d, probe accepted in cycle %0d, %0d older %s", run_name,
+             name, data_start, data_end, probe_accept, older, "class 1 flits checked");
     if (probe_accept < 0)
-      report_order_miss($sformatf("lookup_order: %s, class 1 probe not accepted before the write was answered", name));
+      report_order_miss($sformatf("%s: %s, class 1 probe not accepted before the write was answered", run_name,
+                                  name));
+  endtask
+
+  task automatic end_copy_stream(input int port, input int tail [$]);
+    streams_on = 1'b0;
+    source.stream_stop();
+    partners[port].send_queue[2].delete();
+    foreach (tail[k]) source.send_multicast(port, tail[k]);
   endtask
 
   // From xm and ym at (10,10) classes 1 to 5 leave straight on, and they differ only in the X range so that each
   // takes a lookup of its own. The moved class 1 adds the Y outputs and the deposit port from xm, and the deposit
-  // port from ym. Each input unit has its own route cache, so the Y partition's inputs need a stream of their own.
+  // port from ym.
+  task automatic load_order_classes(output logic [27:0] first_entry, output logic [27:0] moved_entry);
+    first_entry = class_encode(5'd20, 5'd20, 5'd3, 5'd3, 1'b0, 1'b0, 1'b0, 1'b1);
+    moved_entry = class_encode(5'd8, 5'd12, 5'd8, 5'd12, 1'b0, 1'b0, 1'b1, 1'b1);
+    write_class(1, first_entry);
+    write_class(2, class_encode(5'd20, 5'd21, 5'd3, 5'd3, 1'b0, 1'b0, 1'b1, 1'b1));
+    for (int c = 3; c <= 5; c++) write_class(c, class_encode(5'd20, 5'(19 + c), 5'd3, 5'd3, 1'b0, 1'b0, 1'b0, 1'b1));
+  endtask
+
+  // Each input unit has its own route cache, so the Y partition's inputs need a stream of their own.
   task automatic run_lookup_order();
     int          writes [3] = '{8, 19, 30};
     int          y_writes [2] = '{11, 26};
@@ -2231,11 +2261,7 @@ module tonalite_mdu_tb;
     logic [27:0] moved_entry;
     for (int p = 0; p < 5; p++) partners[p].link_latency = 0;
     bring_up(5'd10, 5'd10);
-    first_entry = class_encode(5'd20, 5'd20, 5'd3, 5'd3, 1'b0, 1'b0, 1'b0, 1'b1);
-    moved_entry = class_encode(5'd8, 5'd12, 5'd8, 5'd12, 1'b0, 1'b0, 1'b1, 1'b1);
-    write_class(1, first_entry);
-    write_class(2, class_encode(5'd20, 5'd21, 5'd3, 5'd3, 1'b0, 1'b0, 1'b1, 1'b1));
-    for (int c = 3; c <= 5; c++) write_class(c, class_encode(5'd20, 5'(19 + c), 5'd3, 5'd3, 1'b0, 1'b0, 1'b0, 1'b1));
+    load_order_classes(first_entry, moved_entry);
     enable_router("lookup_order");
     foreach (writes[k]) begin
       if (k > 0) write_class(1, first_entry);
@@ -2257,9 +2283,33 @@ module tonalite_mdu_tb;
 
     // The probe meets the copies in the last lookup slot ahead of the write, in the write's own slot, and behind a
     // class 1 flit whose lookup it could share.
-    route_copy_case("copies in the last slot", '{1, 2, 3}, RECEIVE_SHARE_CYCLES + 2, first_entry, moved_entry);
-    route_copy_case("copies in the write slot", '{1, 2, 3}, RECEIVE_SHARE_CYCLES + 1, first_entry, moved_entry);
-    route_copy_case("shared lookup", '{2, 3, 4, 1}, RECEIVE_SHARE_CYCLES + 2, first_entry, moved_entry);
+    route_copy_case(PORT_LOCAL, "copies in the last slot", '{1, 2, 3}, RECEIVE_SHARE_CYCLES + 2, first_entry,
+                    moved_entry);
+    route_copy_case(PORT_LOCAL, "copies in the write slot", '{1, 2, 3}, RECEIVE_SHARE_CYCLES + 1, first_entry,
+                    moved_entry);
+    route_copy_case(PORT_LOCAL, "shared lookup", '{2, 3, 4, 1}, RECEIVE_SHARE_CYCLES + 2, first_entry, moved_entry);
+  endtask
+
+  // The same three cases at the xm input, whose class table is its partition's own.
+  // One input of each partition, since the two partitions are signed off apart.
+  task automatic run_link_copies();
+    int          link_ports [2] = '{PORT_XM, PORT_YM};
+    logic [27:0] first_entry;
+    logic [27:0] moved_entry;
+    for (int p = 0; p < 5; p++) partners[p].link_latency = 0;
+    partners[PORT_XM].send_delay = 1;
+    partners[PORT_YM].send_delay = 1;
+    bring_up(5'd10, 5'd10);
+    load_order_classes(first_entry, moved_entry);
+    enable_router("link copies");
+    foreach (link_ports[k]) begin
+      route_copy_case(link_ports[k], $sformatf("%s copies in the last slot", port_name(link_ports[k])), '{1, 2, 3},
+                      RECEIVE_SHARE_CYCLES + 2, first_entry, moved_entry);
+      route_copy_case(link_ports[k], $sformatf("%s copies in the write slot", port_name(link_ports[k])), '{1, 2, 3},
+                      RECEIVE_SHARE_CYCLES + 1, first_entry, moved_entry);
+      route_copy_case(link_ports[k], $sformatf("%s shared lookup", port_name(link_ports[k])), '{2, 3, 4, 1},
+                      RECEIVE_SHARE_CYCLES + 2, first_entry, moved_entry);
+    end
   endtask
 
   // router reset and link restarts
@@ -3081,7 +3131,11 @@ module tonalite_mdu_tb;
       "multicast": run_multicast();
       "contention": run_contention();
       "single_vc": run_single_vc();
-      "table_write": run_table_write();
+      "table_write": begin
+        run_table_write();
+        power_up_again("table_write");
+        run_link_copies();
+      end
       "starvation": begin
         run_starvation();
         power_up_again("starvation");

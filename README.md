@@ -42,15 +42,16 @@ fabric reset of 2, 3 or 4 cycles cuts its transfer, fails there on the class tab
 on edge F+2 that would end the waiting write early is caught by the assertion alone, since the bench cannot tell which
 flits a write some 10 cycles early would move; a simulation without assertions, such as sign-off's mutation runs, does
 not see it. The bench never sees a cut write that is not carried out, because at the rated clocks it always reaches the
-router before the reset does. On the twelfth pass `signoff run`'s coverage
-and mutation checks pass on both partitions. The survivors are listed as misses: bit 3 of `owed` in the credit return;
-the per-entry write of `entry_side`, which no flit reaches after a reset; `go_west` in the X+ continuation of the route
-function on `mdu_port_ns`, where it cannot be reached; the stale-class guard of the route copies (`in_class ==
-stale_class` and `in_stale` stuck at 0), since no run then made a flit of a written class meet the route copies while
-the write still waits. After those sign-off runs `lookup_order` gained three such cases on the local input, which fail
-on planted copies of both guard survivors and pass on the RTL at STAGE_DEPTH 1 and 3; sign-off's mutation check has
-not run on them. The last survivors are, on `mdu_port_ns`, bit 21 of the pending write data stuck at 1 and the pending write's load
-enable stuck at 0.
+router before the reset does. `signoff run`'s coverage
+and mutation checks pass on both partitions (thirteenth pass, ceb5e61, runs/signoff/mdu_port_*-thirteenth.txt). Since
+then `table_write` also makes a flit of a class whose write still waits at `xm` and at `ym` meet those inputs' route
+copies. Sign-off's mutation check alone (`--only mutants`, on `mdu_port_ew` before the `ym` cases were added) then killed the stale-class guard mutants on both
+partitions, and on `mdu_port_ns` the pending write's data bit 21 and load enable too. The survivors are listed as
+misses: bit 3 of `owed` in the credit return, and the per-entry write of `entry_side`, which no flit reaches after a
+reset, on both partitions; `go_west` in the X+ continuation of the route function on `mdu_port_ns`, where it cannot be
+reached. The route-copy cases have little slack in time: their probe flit is accepted 0 to 2 cycles after the
+earliest cycle that the bench allows, and a change of the credit loop or of the crossing's latency makes them fail
+with a message from the bench rather than pass silently.
 The main open items are:
 
 - The top has not been routed on the new RTL. On the twelfth pass it was placed (setup met on the flow's estimate) and
