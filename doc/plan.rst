@@ -577,7 +577,9 @@ interface specification. Its ten runs pass on the RTL.
    * - ``table_write``
      - table writes during the workload, some of which move routes, and a
        series of writes 23 cycles apart, which moves the flit that shares a
-       displaced lookup through every entry of each multicast region
+       displaced lookup through every entry of each multicast region, and
+       flits of a class whose write still waits at ``xm`` or ``ym`` meeting
+       that input's route copies
      -
    * - ``router_reset``
      - long and short resets in mid-traffic, neighbour restarts in

@@ -23,7 +23,7 @@ partitions in `partition-fifth-pass.rst`_ and `partition-sixth-pass.rst`_, the t
 `top-eighth-pass.rst`_, the ninth pass, with every level rebuilt, in
 `top-ninth-pass.rst`_, and the tenth, with the partitions' clock pins delayed
 after a first global route, in `top-tenth-pass.rst`_, and the eleventh, with
-every level laid out again on the mended RTL, in `eleventh-pass.rst`_, and the twelfth, with both partitions signed off on the table write that waits, in `twelfth-pass.rst`_. Slack is at SS with 5% OCV
+every level laid out again on the mended RTL, in `eleventh-pass.rst`_, and the twelfth, with both partitions signed off on the table write that waits, in `twelfth-pass.rst`_, and the thirteenth, with table accesses kept across a fabric reset, in `thirteenth-pass.rst`_. Slack is at SS with 5% OCV
 derates and the setup uncertainty of 26.7 ps; before the clock tree the clocks
 are ideal and the wires estimated, so those figures are not sign-off figures.
 Area is the standard-cell area without taps. Every figure rests on the
@@ -420,6 +420,39 @@ abstract SRAM models and is an estimate.
      - not routed
      - 45,024 cells
      - not counted
+   * - `thirteenth pass <thirteenth-pass.rst>`_
+     - mdu_port_ew
+     - ceb5e61
+     - sign-off (layout of the twelfth pass)
+     - +16.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 30,100 cells
+     - not counted
+   * - `thirteenth pass <thirteenth-pass.rst>`_
+     - mdu_port_ns
+     - ceb5e61
+     - sign-off (layout of the twelfth pass)
+     - +6.4
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 30,705 cells
+     - not counted
+   * - `thirteenth pass <thirteenth-pass.rst>`_
+     - tonalite_mdu
+     - ceb5e61
+     - global route (detailed route running)
+     - -86.4 (repair's estimate)
+     - -1,208.3 over endpoints (repair's estimate)
+     - not judged before routing
+     - 0 congested edges
+     - not routed
+     - 45,024 cells after the clock tree
+     - not counted
 
 .. _bench-credit-timing.rst: bench-credit-timing.rst
 .. _top-partition-views.rst: top-partition-views.rst
@@ -449,3 +482,4 @@ abstract SRAM models and is an estimate.
 .. _top-tenth-pass.rst: top-tenth-pass.rst
 .. _eleventh-pass.rst: eleventh-pass.rst
 .. _twelfth-pass.rst: twelfth-pass.rst
+.. _thirteenth-pass.rst: thirteenth-pass.rst

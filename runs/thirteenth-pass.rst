@@ -113,3 +113,56 @@ bit 3 of ``owed`` and the per-entry write of ``entry_side``, and on
 the ``entry_side`` write (runs/signoff/mdu_port_*-mutants-thirteenth.txt).
 The probe flits are accepted 0 to 2 cycles after the earliest cycle that
 the bench allows, so the cases have almost no slack in time.
+
+Top global and detailed route
+-----------------------------
+
+The clock-pin step's first global route left 78 congested edges (the
+eleventh pass had 584 before its mouths were blocked). The global-route
+stage routed afresh with 19 congested edges and none after repair. Its
+setup repair started from -192.9 ps on 3,476 endpoints (the eleventh pass:
+-345.9 ps on 4,860) and ended at -86.4 ps on 90 endpoints, the worst at
+``scan_out[6]``, against -244.2 ps on 3,157 on the eleventh pass. The
+crossbar inputs of ``u_port_ym`` (-97.1 ps at the start of the margin-free
+round) are no longer the worst endpoints. These are repair's own figures on
+estimated parasitics.
+
+The detailed route runs 16 rounds at 7 threads. It left these violations
+after each round, about 13 to 24 minutes a round for the first four and 5
+to 13 after that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - violations
+     - 51,272
+     - 22,433
+     - 21,531
+     - 6,423
+     - 4,141
+     - 3,238
+     - 2,634
+     - 2,355
+     - 1,947
+     - 1,814
+
+Not run on this pass
+--------------------
+
+- The top's detailed route had not ended when this record was written, so
+  its final stage, hand-off views on a routed top, ECO, sign-off,
+  ``make flat-timing``, ``make scan-shift`` and ``make shift-ir`` have not
+  run on the RTL of this pass.
+- Sign-off's mutation check on ``mdu_port_ew`` ran before the ``ym``
+  cases were added; the cases that it sees (``xm``) were the same.

@@ -19,11 +19,11 @@ estimate.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +16.5 ps and `mdu_port_ns` +6.4 ps (sign-off, twelfth pass); top of the twelfth pass after the clock tree: -60.4 ps (flow's estimate); top of the eleventh pass at global route: -244.2 ps on 3,157 endpoints after repair (repair's own measure); routed top of the ninth pass (previous RTL) before its ECO: -187.3 ps on 192 endpoints | sign-off of both partitions, twelfth pass (7806972, runs/signoff/mdu_port_*-twelfth.txt); runs/twelfth-pass.rst; runs/eleventh-pass.rst; runs/top-ninth-pass.rst | met in both partitions; open at the top |
-| hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+10.0 ps on `mdu_port_ew` and +5.2 ps on `mdu_port_ns`, twelfth pass); routed top of the ninth pass (previous RTL): -75.0 ps at FF on 650 endpoints, -79.2 ps at SS (scan hops into the local input's head registers) and -51.7 ps at SS on 1,434 link outputs | sign-off of both partitions, eleventh pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
-| fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | both partitions met in capture and shift at every corner (twelfth pass). Link and chain pins are timed in test from the scan clock of the partition or level behind them at every level (1639773); the top has not been signed off on that definition | sign-off of both partitions, eleventh pass | met in both partitions; open at the top |
-| throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check of both partitions, twelfth pass | met in RTL simulation |
-| head latency | at most 10 cycles | 6 cycles at STAGE_DEPTH 1 (8 at 3) | sign-off bench check, twelfth pass; `make -f tb/bench.mk bench` at STAGE_DEPTH 3 | met in RTL simulation |
+| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +16.5 ps and `mdu_port_ns` +6.4 ps (sign-off, thirteenth pass, same layouts as the twelfth); top of the thirteenth pass (ceb5e61) after the clock tree: -60.4 ps (flow's estimate), at global route after repair: -86.4 ps on 90 endpoints, worst at `scan_out[6]` (repair's own measure; the eleventh pass had -244.2 ps on 3,157); routed top of the ninth pass (previous RTL) before its ECO: -187.3 ps on 192 endpoints | sign-off of both partitions, thirteenth pass (runs/signoff/mdu_port_*-thirteenth.txt); runs/thirteenth-pass.rst; runs/top-ninth-pass.rst | met in both partitions; open at the top |
+| hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+10.0 ps on `mdu_port_ew` and +5.2 ps on `mdu_port_ns`, thirteenth pass); routed top of the ninth pass (previous RTL): -75.0 ps at FF on 650 endpoints, -79.2 ps at SS (scan hops into the local input's head registers) and -51.7 ps at SS on 1,434 link outputs | sign-off of both partitions, thirteenth pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
+| fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | both partitions met in capture and shift at every corner (thirteenth pass). Link and chain pins are timed in test from the scan clock of the partition or level behind them at every level (1639773); the top has not been signed off on that definition | sign-off of both partitions, thirteenth pass | met in both partitions; open at the top |
+| throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check of both partitions, thirteenth pass | met in RTL simulation |
+| head latency | at most 10 cycles | 6 cycles at STAGE_DEPTH 1 (8 at 3) | sign-off bench check, thirteenth pass; `make -f tb/bench.mk bench` at STAGE_DEPTH 3 | met in RTL simulation |
 | cells per level | at most 38,000 | `mdu_port_ew` 30,100 and `mdu_port_ns` 30,705 routed (twelfth pass); top 44,818 routed (ninth pass, previous RTL, with 4,502 hold buffers from the clock stage) | runs/eleventh-pass.rst, runs/top-ninth-pass.rst | met in the partitions; over the ceiling at the top |
 | whole design | about 95,000 instances | about 168,900 standard cells (both partitions of the eleventh pass twice each and the ninth pass's top of 44,818; taps, decaps and fill aside); 119,100 at synthesis | runs/eleventh-pass.rst, runs/top-ninth-pass.rst, runs/first-synthesis.rst | open: well above the plan |
 | scan | 8 chains a level, at most 900 flops | 8 chains of at most 564 flops in each partition and of at most 693 at the top (eleventh pass, from the stitch); `make scan-shift` flushed all 40 chains on the ninth pass's final netlists and has not run on the eleventh | scan stitch, eleventh pass; `make scan-shift`, ninth pass (runs/top-ninth-pass.rst) | met at the stitch; flush not rerun |
@@ -32,7 +32,7 @@ estimate.
 | top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; the routed top of the ninth pass leaves 100 router violations, 70 of them at the partitions' inner edges |
 | static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | both partitions within 0.8% on both rails (twelfth pass); routed top of the ninth pass 2.35% on VDD and 2.12% on VSS at the wclk driver of input SRAM slice 5 | sign-off of both partitions, eleventh pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
 | static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.398% VDD, 0.344% VSS, `mdu_port_ns` 0.505%, 0.483%, top 1.570%, 1.432%, all routed, on the top's shift activity (ninth pass, previous RTL; not run on the eleventh) | `make shift-ir`, ninth pass (97740ad, runs/top-ninth-pass.rst) | met on the ninth pass; not rerun |
-| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ns`: SIGNOFF PASS (28 checks); `mdu_port_ew`: SIGNOFF PASS (27 checks) (twelfth pass, recorded). Top: not signed off on the new RTL; its last sign-off (ninth pass, previous RTL) was SIGNOFF OPEN with 22 checks passed | runs/signoff/mdu_port_ns-twelfth.txt, runs/signoff/mdu_port_ew-twelfth.txt, runs/signoff/tonalite_mdu-ninth.txt, runs/signoff.csv | both partitions signed off; the top open |
+| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ns`: SIGNOFF PASS (28 checks); `mdu_port_ew`: SIGNOFF PASS (27 checks) (thirteenth pass, ceb5e61, recorded). Top: not signed off on the RTL of the thirteenth pass; its last sign-off (ninth pass, previous RTL) was SIGNOFF OPEN with 22 checks passed | runs/signoff/mdu_port_ns-thirteenth.txt, runs/signoff/mdu_port_ew-thirteenth.txt, runs/signoff/tonalite_mdu-ninth.txt, runs/signoff.csv | both partitions signed off; the top open |
 
 Function is checked by the twelve runs of the top-level testbench, which pass at STAGE_DEPTH 1 and 3
 (`make -f tb/bench.mk bench`, and sign-off's bench check on both partitions of the twelfth pass). `starvation` fails
@@ -54,10 +54,12 @@ earliest cycle that the bench allows, and a change of the credit loop or of the 
 with a message from the bench rather than pass silently.
 The main open items are:
 
-- The top has not been routed on the new RTL. On the twelfth pass it was placed (setup met on the flow's estimate) and
-  clocked (-60.4 ps, 45,024 cells), on views of the partitions before their patch stage. On the eleventh pass its
-  global-route stage ended at -244.2 ps on 3,157 endpoints at the crossbar inputs of `u_port_ym`, whose wires cross
-  the channel above it that the local port's input flops and their hold buffers fill (runs/eleventh-pass.rst).
+- The top has not been signed off on the RTL of the thirteenth pass (ceb5e61). It was synthesized, placed, clocked
+  (-60.4 ps, 45,024 cells, hold repair stopped at its cap of 4,473 buffers) and globally routed (no congested edge,
+  -86.4 ps on 90 endpoints after repair) on the partitions' final views, and its detailed route was still running when
+  this commit was made (runs/thirteenth-pass.rst). The clock tree clocks the gated registers 130 ps ahead of the
+  ungated ones at SS, and most of the hold misses that repair works on are launched by gated registers; a trial that
+  padded the gate tree's root still hit the cap.
 - The top's sign-off figures in the table are those of the ninth pass, a layout of the RTL before 1639773: setup
   -187.3 ps, hold -79.2 ps, 100 router violations (70 at the partitions' inner edges, with 4 LVS shorts and 13 DRC
   markers), static IR 2.35% against 1.6%, 44,818 cells against 38,000, and 4,285 ports with no buffer.
@@ -82,8 +84,9 @@ The main open items are:
 
 The RTL proposed for freezing at c498268 has been superseded. Commit 1639773 mended the starvation guard and the class
 lookups, and the twelfth pass (runs/twelfth-pass.rst) makes a table write wait at each table until the flits that
-arrived before it have been looked up, so that they take the old entry whatever the number of classes in turn. We
-propose to freeze the RTL of the twelfth pass once the top has been laid out and signed off on it. One limit stands
+arrived before it have been looked up, so that they take the old entry whatever the number of classes in turn. The
+thirteenth pass keeps table accesses and their wait across a fabric reset (ceb5e61), a change to the top's `mdu_cfg`
+alone. We propose to freeze the RTL of ceb5e61 once the top has been laid out and signed off on it. One limit stands
 and is listed: credit spacings above 2,048 cycles (B). The floorplans that the freeze would fix are these.
 
 | outline | size | utilization |
