@@ -118,7 +118,7 @@ for `make model` only.
 | `make flat-timing` | timing across the hierarchy in every mode at SS and FF, on each level's newest database |
 | `make signoff` | every level to GDS from the committed files (partitions through the ECO, sign-off's extraction and the patch stage; the top through its ECO), `signoff run` at every level and the scripts above on the routed databases |
 
-`make ci` passed all nine items at commit 393c014 from a fresh clone with an empty HOME (and at e288c79 in about 50 minutes with
+`make ci` passed all nine items at commit ceb5e61 from a fresh clone with an empty HOME (and at e288c79 in about 50 minutes with
 `CI_JOBS=2 CI_THREADS=2` on a shared machine). Build products go to `build/`, which is never committed. Keep it a link to a folder outside the checkout if the disk
 is small; every result is rebuilt from the committed files.
 
