@@ -145,6 +145,10 @@ to 13 after that:
      - 7
      - 8
      - 9
+     - 10
+     - 11
+     - 12
+     - 13
    * - violations
      - 51,272
      - 22,433
@@ -156,6 +160,10 @@ to 13 after that:
      - 2,355
      - 1,947
      - 1,814
+     - 1,325
+     - 1,173
+     - 967
+     - 912
 
 Not run on this pass
 --------------------
