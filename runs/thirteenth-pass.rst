@@ -149,6 +149,7 @@ to 13 after that:
      - 11
      - 12
      - 13
+     - 14
    * - violations
      - 51,272
      - 22,433
@@ -164,6 +165,7 @@ to 13 after that:
      - 1,173
      - 967
      - 912
+     - 825
 
 Not run on this pass
 --------------------
