@@ -445,7 +445,7 @@ abstract SRAM models and is an estimate.
    * - `thirteenth pass <thirteenth-pass.rst>`_
      - tonalite_mdu
      - ceb5e61
-     - global route (detailed route running)
+     - detailed route, 809 violations after sixteen rounds, still running
      - -86.4 (repair's estimate)
      - -1,208.3 over endpoints (repair's estimate)
      - not judged before routing

@@ -127,9 +127,13 @@ crossbar inputs of ``u_port_ym`` (-97.1 ps at the start of the margin-free
 round) are no longer the worst endpoints. These are repair's own figures on
 estimated parasitics.
 
-The detailed route runs 16 rounds at 7 threads. It left these violations
-after each round, about 13 to 24 minutes a round for the first four and 5
-to 13 after that:
+The detailed route ran at 7 threads, with its rounds bounded by
+``TOP_ROUTE_ROUNDS=16``. It left these violations after each round, 13 to
+24 minutes a round for the first four, 5 to 13 for the next eight and some
+25 for the last ones, and it was still in a seventeenth round, four hours
+after it started, when this record was written. With over 800 violations
+left, far more than the ninth pass's 100, the route stage will not give a
+clean layout, and the first thing to read is where those violations lie:
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +154,7 @@ to 13 after that:
      - 12
      - 13
      - 14
+     - 15
    * - violations
      - 51,272
      - 22,433
@@ -166,6 +171,7 @@ to 13 after that:
      - 967
      - 912
      - 825
+     - 809
 
 Not run on this pass
 --------------------

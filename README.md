@@ -56,8 +56,9 @@ The main open items are:
 
 - The top has not been signed off on the RTL of the thirteenth pass (ceb5e61). It was synthesized, placed, clocked
   (-60.4 ps, 45,024 cells, hold repair stopped at its cap of 4,473 buffers) and globally routed (no congested edge,
-  -86.4 ps on 90 endpoints after repair) on the partitions' final views, and its detailed route was still running when
-  this commit was made (runs/thirteenth-pass.rst). The clock tree clocks the gated registers 130 ps ahead of the
+  -86.4 ps on 90 endpoints after repair) on the partitions' final views. Its detailed route converged slowly and
+  left 809 violations after sixteen rounds (the ninth pass left 100), and was still running when this commit was made
+  (runs/thirteenth-pass.rst). The clock tree clocks the gated registers 130 ps ahead of the
   ungated ones at SS, and most of the hold misses that repair works on are launched by gated registers; a trial that
   padded the gate tree's root still hit the cap.
 - The top's sign-off figures in the table are those of the ninth pass, a layout of the RTL before 1639773: setup
