@@ -159,22 +159,40 @@ run on the present RTL and layouts.
        write that still waits at a table also ended the 35-cycle spacing of
        table accesses, so the first access after the reset reached the
        table at once: a read returned the old entry before the write was
-       carried out, and a write ended the waiting one early.
+       carried out, and a write ended the waiting one early. A fabric reset
+       of 2 cycles could end on the ``clk`` side before the slave had
+       dropped a request raised after the pin fell, so a write whose data
+       phase the reset cut was carried out with whatever ``HWDATA`` held
+       then, at some phases of the two clocks.
      - The crossing's address and data registers take no fabric reset, an
        ERROR answer cancels the write, and the specification states the
        first cycle in which each port accepts after each reset. A table
        access and its wait are cleared only when both resets are asserted,
        and the wait answers its access only if the request stayed raised.
+       The ``clk`` side leaves the fabric reset only after the slave's own
+       reset has ended, and carries out a request only once it has seen it
+       for two cycles, so a write whose data the slave sampled after the
+       pin fell is never carried out.
      - ``+test=fabric_reset`` and ``+test=router_reset``, each reset alone in
        the middle of an AHB transfer and an access in the first cycle after
        it. ``fabric_reset`` ends with a local input streaming five classes
        in turn while a ``CLASS`` write waits at its table, cut by fabric
        resets of 2, 3 and 4 cycles and followed on edge F+2 by a read of
-       that class or a write of another
+       that class or a write of another. Its last part cuts 140 writes of
+       ``CLASS[57]``, ``NODE`` and ``CTRL`` by fabric resets of 2 and 3
+       cycles, with a master on the same reset that drives other data or
+       zero from the fall, the pin falling from 25 ps to 1.85 ns after the
+       edge that samples the address, over the phase of the two clocks,
+       and reads each register back 30 cycles later
      - passes. The part with the waiting write fails on the design before
        the mend, on the class table's assertions and, with them off, on
        the bench's read-back check. A second write ending the wait early is
-       caught by the assertion alone.
+       caught by the assertion alone. The cut writes fail on the design
+       before the mend at STAGE_DEPTH 1 and 3 (some 6 to 8 of 32 early
+       falls in each case, and every late fall with no ``clk`` edge before
+       edge A); with the ``clk`` side's two-cycle look alone they pass, so
+       no case shows that the longer reset of the ``clk`` side is needed
+       at the rated clocks.
    * - R11
      - minor
      - In capture both top domains run on ``scan_clk_top`` through separate

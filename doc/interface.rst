@@ -930,8 +930,8 @@ flit names it.
 
 ``ID`` is answered in the fabric domain without wait states. Every other
 register lives in the ``clk`` domain and is reached through a handshake across
-the clock domains. At the rated clocks those accesses take 4 to 8 wait states,
-and a write to ``CLASS[c]`` some 16 more.
+the clock domains. At the rated clocks those accesses take 5 to 8 wait states,
+and a write to ``CLASS[c]`` 20 to 24.
 The number depends on the phase of the two clocks, and an access also waits
 until the handshake of the previous one has ended, so a testbench must not
 rely on an exact count. An ERROR response takes two cycles, as AHB-Lite
@@ -972,8 +972,10 @@ The fabric reset reaches the AHB slave two ``fab_clk`` edges after the first
 edge at which ``fab_rst_n`` is sampled low. A transfer sampled on those two
 edges is under way when it arrives and is ended with OKAY, a read with
 undefined data. A write that was under way is carried out whole with its own
-address and data or not at all. For the rest of the fabric reset the slave
-ignores every transfer and holds ``ahb_hreadyout`` high with an OKAY
+address and data or not at all. A write whose data the slave samples after
+``fab_rst_n`` falls is not carried out, so the data that a master on the same
+reset drives once the pin has fallen never reaches a register. For the rest
+of the fabric reset the slave ignores every transfer and holds ``ahb_hreadyout`` high with an OKAY
 response, so nothing presented on the bus is carried out.
 
 First transfer after a reset

@@ -214,7 +214,12 @@ registers that drive the own readies take the reset one stage earlier,
 straight from the distribution flop, so that a port's ready is already low in
 the first cycle in which the logic behind it is in reset. The fabric
 reset passes a synchronizer in the ``fab_clk`` domain for the AHB slave and a
-second one into ``clk`` for the crossing's ``clk`` side. The crossing's
+second one into ``clk`` for the crossing's ``clk`` side. That side leaves the
+fabric reset only once the slave's own reset, passed into ``clk`` by a third
+synchronizer, has ended as well, so a request that the slave raised after the
+pin fell has dropped by then. It carries out a request only after seeing it
+for two cycles, by which time a fall of the pin before the slave sampled the
+write data has reset it. The crossing's
 address and data registers take no fabric reset, and ``CTRL`` and ``NODE``
 reset only while both resets are asserted. What each reset does at the ports
 is in the interface specification.
@@ -590,7 +595,8 @@ interface specification. Its ten runs pass on the RTL.
      - register rules, enable set and cleared under traffic, fabric resets
        in mid-write, the first access after each reset, accesses during a
        router reset, fabric resets while a class write waits at the local
-       input's table
+       input's table, writes cut by 2-cycle fabric resets with a master that
+       drops its data at the fall
      -
    * - ``enable_drop``
      - our own ``enable`` cleared, for 40 cycles and back to back, while

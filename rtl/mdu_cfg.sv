@@ -1,7 +1,8 @@
 // Router-side configuration registers and the router end of the AHB crossing
 //
 // A synchronized request executes one register access and raises the acknowledge with its result until the request
-// falls, and this handshake is reset only by the fabric reset. An access has effect only when all three router reset
+// falls, and this handshake is reset only by the fabric reset, which lasts here until the fabric side's own reset has
+// ended and its request has fallen (see mdu_reset). An access has effect only when all three router reset
 // stages show no reset, so a table write launched here lands in every table before any level enters reset. CTRL and
 // NODE are cleared only while both resets are asserted.
 //
@@ -51,6 +52,7 @@ module mdu_cfg
 
   // request synchronizer
   logic req_seen;
+  logic req_held;
 
   mdu_sync u_req_sync (
     .clk      (clk),
@@ -58,6 +60,16 @@ module mdu_cfg
     .data_in  (cross_req),
     .data_out (req_seen)
   );
+
+  // A request is carried out only once it has been seen for two cycles. The fabric reset's synchronizer on clk then
+  // always reaches this end first when the pin fell before the slave took the write data, so such a write is dropped.
+  always_ff @(posedge clk) begin
+    if (!fab_n) begin
+      req_held <= 1'b0;
+    end else begin
+      req_held <= req_seen;
+    end
+  end
 
   // register decode
   logic [9:0] word;
@@ -79,7 +91,7 @@ module mdu_cfg
 
   assign word = cross_addr;
   assign router_ready = router_sync_n && router_dist_n && router_n;
-  assign execute = req_seen && !cross_ack && !table_wait;
+  assign execute = req_seen && req_held && !cross_ack && !table_wait;
 
   always_comb begin
     is_ctrl = word == 10'd1;

@@ -3,6 +3,12 @@
 // The router reset passes a synchronizer, one distribution flop that drives the partitions, and one more flop for
 // the top's own logic, which matches the flop each partition adds on entry. The fabric reset has a synchronizer
 // on each clock. Every stage is a plain flop, since no scan flop of the kit has an asynchronous reset.
+//
+// The router end of the configuration crossing (fab_clk_n) enters its fabric reset from the pin, synchronized to
+// clk, and leaves it only once the fabric side's own reset (fab_n), synchronized to clk, has ended too. The fabric
+// side drops its request when its reset takes effect, so the router end never leaves reset while a request that the
+// fabric side raised after the pin fell is still raised, and never carries out an access with data that the slave
+// took after the pin fell.
 module mdu_reset (
   input  logic clk,
   input  logic fab_clk,
@@ -41,13 +47,27 @@ module mdu_reset (
     .data_out (fab_n)
   );
 
+  logic fab_pin_n;
+  logic fab_side_n;
+
   mdu_sync #(
     .RESET_USED (1'b0)
   ) u_fab_clk_sync (
     .clk      (clk),
     .rst_n    (1'b1),
     .data_in  (fab_rst_n),
-    .data_out (fab_clk_n)
+    .data_out (fab_pin_n)
   );
+
+  mdu_sync #(
+    .RESET_USED (1'b0)
+  ) u_fab_side_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (fab_n),
+    .data_out (fab_side_n)
+  );
+
+  assign fab_clk_n = fab_pin_n && fab_side_n;
 
 endmodule

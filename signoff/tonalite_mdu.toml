@@ -90,6 +90,14 @@ from = ["rst_n", "fab_rst_n"]
 modes = ["capture", "shift"]
 reason = "in test the same synchronizers run on scan_clk_top, and the pins stay asynchronous"
 
+# The fabric side's own reset, in function mode only, holds the router end
+# of the handshake in reset until the fabric side has dropped its request
+[[crossing]]
+scheme = "synchroniser"
+from = ["fab_n"]
+modes = ["func"]
+reason = "the fabric side's synchronized reset passes a two-flop synchronizer on clk, whose output keeps the router end of the configuration crossing in reset until the fabric side's reset has ended"
+
 # AHB-Lite handshake, in function mode only, since in test both of its sides
 # run on scan_clk_top
 [[crossing]]

@@ -56,6 +56,9 @@ module mdu_ahb_master (
   logic [2:0]  next_hsize;
   logic [31:0] next_hwdata;
 
+  // bus from a fall of fab_rst_n on
+  reset_data_t reset_data;
+
   master_state_t state;
   bit          data_phase;
   bit          error_first;
@@ -98,6 +101,28 @@ module mdu_ahb_master (
     error_first = 1'b0;
     waits = 0;
     pipelined_issued = 1'b0;
+    reset_data = RESET_DATA_KEPT;
+  end
+
+  function automatic logic [31:0] other_data();
+    logic [31:0] value;
+    do value = $urandom(); while (value[27:0] == request_data[27:0]);
+    return value;
+  endfunction
+
+  // A master on the fabric reset drops its transfer at the fall of the pin, without waiting for fab_clk. It then
+  // drives HTRANS IDLE and stops driving the write's data.
+  always @(negedge fab_rst_n) begin
+    if (reset_data != RESET_DATA_KEPT) begin
+      next_hsel = 1'b0;
+      next_htrans = IDLE;
+      next_hwrite = 1'b0;
+      next_hwdata = reset_data == RESET_DATA_ZERO ? 32'h0 : other_data();
+      hsel <= next_hsel;
+      htrans <= next_htrans;
+      hwrite <= next_hwrite;
+      hwdata <= next_hwdata;
+    end
   end
 
   // A fabric reset drops the transfer under way, since the master shares that reset.
@@ -106,7 +131,7 @@ module mdu_ahb_master (
     if (state != MASTER_DATA) data_phase = 1'b0;
     case (state)
       MASTER_IDLE: begin
-        if (request_pending && fab_cycle >= request_start_cycle) begin
+        if (request_pending && fab_cycle >= request_start_cycle && (fab_rst_n || reset_data == RESET_DATA_KEPT)) begin
           request_pending = 1'b0;
           next_hsel = 1'b1;
           next_htrans = NONSEQ;
@@ -198,6 +223,12 @@ module mdu_ahb_master (
   end
 
   always @(negedge fab_clk) begin
+    if (!fab_rst_n && reset_data != RESET_DATA_KEPT) begin
+      next_hsel = 1'b0;
+      next_htrans = IDLE;
+      next_hwrite = 1'b0;
+      next_hwdata = reset_data == RESET_DATA_ZERO ? 32'h0 : other_data();
+    end
     hsel <= next_hsel;
     haddr <= next_haddr;
     htrans <= next_htrans;

@@ -13,6 +13,13 @@ package mdu_tb_pkg;
   bit checks_on;
   string run_name = "";
 
+  // HWDATA from a fall of fab_rst_n on: the write's data kept, or a master on the same reset
+  typedef enum int {
+    RESET_DATA_KEPT,
+    RESET_DATA_CHANGING,
+    RESET_DATA_ZERO
+  } reset_data_t;
+
   function automatic string port_name(input int port);
     case (port)
       0: return "xp";

@@ -216,7 +216,7 @@ module tonalite_mdu_tb;
   localparam logic [11:0] REG_CLASS = 12'h100;
   localparam logic [31:0] ID_VALUE = 32'h4D44_5501;
 
-  localparam longint WATCHDOG_CYCLES = 24000;
+  localparam longint WATCHDOG_CYCLES = 48000;
   localparam int LATENCY_LIMIT = 10;
   localparam int STARVATION_LIMIT = 1000;
 
@@ -3122,6 +3122,291 @@ module tonalite_mdu_tb;
     end
   endtask
 
+  // writes cut by a 2-cycle fabric reset
+  localparam int CUT_WRITE_CLASS = 57;
+  localparam int CUT_MAIN_COUNT = 64;
+  localparam int CUT_OTHER_COUNT = 12;
+  localparam longint CUT_READ_EDGES = 30;
+  localparam real CUT_PIN_NS = 0.025;
+  localparam int CUT_LATE_COUNT = 16;
+  localparam int CUT_LATE_TRIES = 120;
+
+  typedef enum int {
+    CUT_TARGET_CLASS,
+    CUT_TARGET_NODE,
+    CUT_TARGET_CTRL
+  } cut_target_t;
+
+  logic [31:0] cut_class_value;
+  logic [31:0] cut_class_next;
+
+  // last rising edges of both clocks
+  realtime clk_rise_time;
+  realtime clk_period_seen;
+  realtime fab_rise_time;
+  realtime fab_period_seen;
+
+  initial begin
+    clk_rise_time = 0.0;
+    clk_period_seen = 1.0;
+    fab_rise_time = 0.0;
+    fab_period_seen = 2.0;
+  end
+
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
+  always @(posedge fab_clk) begin
+    fab_period_seen = $realtime - fab_rise_time;
+    fab_rise_time = $realtime;
+  end
+
+  // time from a coming fab_clk edge, counted as u_ahb.fab_cycle counts them, to the first clk edge after it
+  function automatic realtime clk_lag(input longint edge_number);
+    realtime at;
+    realtime since;
+    at = fab_rise_time + fab_period_seen * real'(edge_number - u_ahb.fab_cycle + 1);
+    since = at - clk_rise_time;
+    return clk_period_seen * real'($rtoi(since / clk_period_seen) + 1) - since;
+  endfunction
+
+  // time of a coming fab_clk edge
+  function automatic realtime fab_edge_time(input longint edge_number);
+    return fab_rise_time + fab_period_seen * real'(edge_number - u_ahb.fab_cycle + 1);
+  endfunction
+
+  // time from a moment to the first clk edge after it
+  function automatic realtime clk_wait(input realtime at);
+    realtime since;
+    since = at - clk_rise_time;
+    return clk_period_seen * real'($rtoi(since / clk_period_seen) + 1) - since;
+  endfunction
+
+  // clk edges between a fall of the pin and the next fab_clk edge, gap later
+  function automatic int edges_before(input realtime wait_ns, input realtime gap);
+    if (wait_ns > gap) return 0;
+    return $rtoi((gap - wait_ns) / clk_period_seen) + 1;
+  endfunction
+
+  // Slots of a late fall by the wait from the fall to the next clk edge. Slots 0 and 1 have one clk edge more between
+  // the fall and the next fab_clk edge than slots 2 and 3, and each pair splits its range of waits in halves. A clk
+  // edge within 1 ps of the fall or of that fab_clk edge leaves the fall in no slot, because the simulator then
+  // decides which of the two comes first.
+  function automatic int fall_slot(input realtime wait_ns, input realtime gap);
+    realtime bound;
+    bound = gap - clk_period_seen * real'($rtoi(gap / clk_period_seen));
+    if (wait_ns < 0.001 || wait_ns > clk_period_seen - 0.001) return -1;
+    if (wait_ns > bound - 0.001 && wait_ns < bound + 0.001) return -1;
+    if (wait_ns < bound) return wait_ns < bound / 2.0 ? 0 : 1;
+    return wait_ns < (bound + clk_period_seen) / 2.0 ? 2 : 3;
+  endfunction
+
+  // The write's address phase is sampled on fab_clk edge A - 1 - lead. fab_rst_n falls fall_ns after edge A - 1, is
+  // sampled low on edges A to A + reset_cycles - 1 and rises rise_ns after the last of them, whose lag to the next
+  // clk edge lies in the given quarter of the clk period. A fall later than CUT_PIN_NS is placed by its own phase
+  // instead, in the slot that fall_slot gives. The master shares the reset, so from the fall HWDATA carries other
+  // values or zero and never the write's data.
+  task automatic fabric_cut_case(input cut_target_t target, input reset_data_t reset_data, input int quarter,
+                                 input int lead, input int reset_cycles, input real fall_ns, input real rise_ns,
+                                 output bit wrong);
+    string       name;
+    string       behaviour;
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] written;
+    logic [31:0] data;
+    logic [4:0]  x;
+    logic [4:0]  y;
+    bit          error;
+    int          ticket;
+    int          tries;
+    longint      address_edge;
+    longint      last_low_edge;
+    longint      release_fab;
+    realtime     lag;
+    bit          late;
+    int          phase;
+    realtime     fall_wait;
+    realtime     fall_gap;
+    wrong = 1'b0;
+    case (target)
+      CUT_TARGET_CLASS: begin
+        address = REG_CLASS + 12'(4 * CUT_WRITE_CLASS);
+        old_value = cut_class_value;
+        written = cut_class_next;
+        while (written == 32'h0 || written == old_value) written = {4'h0, source.random_valid_class()};
+        cut_class_next = 32'h0;
+        name = $sformatf("CLASS[%0d]", CUT_WRITE_CLASS);
+      end
+      CUT_TARGET_NODE: begin
+        address = REG_NODE;
+        old_value = {19'h0, node_y, 3'h0, node_x};
+        do begin
+          x = 5'($urandom());
+          y = 5'($urandom());
+        end while ({x, y} == {node_x, node_y} || {x, y} == 10'h0);
+        written = {19'h0, y, 3'h0, x};
+        name = "NODE";
+      end
+      default: begin
+        address = REG_CTRL;
+        old_value = 32'h1;
+        written = 32'h1;
+        name = "CTRL";
+      end
+    endcase
+
+    // address edge whose last low edge has its lag in the quarter, or whose late fall lies in the slot
+    late = fall_ns > CUT_PIN_NS;
+    fall_gap = fab_period_seen - fall_ns;
+    @(negedge fab_clk);
+    tries = 0;
+    do begin
+      if (tries > 0) @(negedge fab_clk);
+      address_edge = u_ahb.fab_cycle + 1;
+      last_low_edge = address_edge + longint'(lead + reset_cycles);
+      lag = clk_lag(last_low_edge);
+      fall_wait = clk_wait(fab_edge_time(address_edge + longint'(lead)) + fall_ns);
+      phase = late ? fall_slot(fall_wait, fall_gap) : $rtoi(4.0 * lag / clk_period_seen);
+      tries++;
+    end while (tries < (late ? CUT_LATE_TRIES : 8) && phase != quarter);
+    behaviour = "(a) changing data";
+    if (reset_data == RESET_DATA_ZERO) behaviour = "(b) zero data";
+    name = $sformatf("fabric_cut, case %s, %s write of 0x%08h, address on A - %0d, %0d-cycle reset, %s %.3f ns %s %0d",
+                     behaviour, name, written, lead + 1, reset_cycles, "next clk edge", lag, "after edge A +",
+                     reset_cycles - 1);
+    if (late) begin
+      name = $sformatf("%s, pin falling %.3f ns after edge A - 1, %0d clk edges from the fall to edge A", name, fall_ns,
+                       edges_before(fall_wait, fall_gap));
+      if (phase != quarter)
+        report_error($sformatf("bench: %s found no fall in slot %0d within %0d fab_clk edges", name, quarter,
+                               CUT_LATE_TRIES));
+    end
+
+    // Clearing CTRL.enable would restart the links, so that case is judged from the registers alone.
+    links_must_stay_up = target != CUT_TARGET_CTRL;
+    u_ahb.reset_data = reset_data;
+    ticket = ahb_post(1'b1, address, written, address_edge - 1);
+    wait (u_ahb.address_cycle == address_edge);
+    repeat (lead) @(posedge fab_clk);
+    #(fall_ns);
+    fab_rst_n = 1'b0;
+    repeat (reset_cycles) @(posedge fab_clk);
+    #(rise_ns);
+    release_fab = u_ahb.fab_cycle;
+    fab_rst_n = 1'b1;
+    if (release_fab != last_low_edge + 1)
+      report_error($sformatf("bench: %s released before fab_clk edge %0d, planned %0d", name, release_fab,
+                             last_low_edge + 1));
+    wait (u_ahb.completed == ticket);
+    if (!u_ahb.aborted) report_error($sformatf("%s: answered before the fabric reset cut it", name));
+
+    // read back on edge F + 30
+    ahb_transfer_at(1'b0, address, 32'h0, release_fab + CUT_READ_EDGES - 1, data, error);
+    if (error) report_error($sformatf("%s: read on edge F + %0d answered ERROR", name, CUT_READ_EDGES));
+    else if (data !== old_value && data !== written) begin
+      wrong = 1'b1;
+      report_error($sformatf("%s: expected the old value 0x%08h or the written one, read 0x%08h", name, old_value,
+                             data));
+    end
+    u_ahb.reset_data = RESET_DATA_KEPT;
+    if (error) data = old_value;
+
+    // The router must route with the coordinates that NODE reads, so one packet goes each way.
+    case (target)
+      CUT_TARGET_CLASS: begin
+        cut_class_value = data;
+        board.class_write_start(CUT_WRITE_CLASS, data[27:0]);
+        board.class_write_end(CUT_WRITE_CLASS, 1'b1);
+      end
+      CUT_TARGET_NODE: begin
+        if (data !== old_value) begin
+          node_x = data[4:0];
+          node_y = data[12:8];
+          source.node_x = node_x;
+          source.node_y = node_y;
+          board.node_write_start(node_x, node_y);
+          board.node_write_end(1'b1);
+        end
+        for (int out = 0; out < 5; out++) begin
+          logic [9:0] dest;
+          dest = source.dest_towards(out, 1);
+          source.send_packet(LOCAL, 0, dest[4:0], dest[9:5], 1);
+        end
+        drain(name);
+        if (data !== old_value) set_node(old_value[4:0], old_value[12:8]);
+      end
+      default: begin
+        if (data !== old_value) begin
+          write_register(REG_CTRL, 32'h1);
+          wait_links_up(name);
+        end
+        ahb_check(REG_LINK, 32'h1F);
+      end
+    endcase
+    links_must_stay_up = 1'b0;
+  endtask
+
+  // With NODE at (10,10) and every link up, each block of eight cuts covers both master behaviours in every
+  // quarter of the clk period. The other cuts have the address on A - 2, a 3-cycle reset or a later rise. In the late
+  // cuts the pin falls shortly before edge A, so the slave takes on A what the master drives after the fall. Each
+  // block of eight covers both behaviours in every slot of the fall, so one clk edge more or fewer lies between the
+  // fall and edge A.
+  task automatic run_fabric_cut();
+    int          wrong_main [2];
+    int          wrong_other;
+    int          wrong_late [2];
+    real         late_fall [4] = '{0.5, 1.0, 1.5, 1.85};
+    bit          wrong;
+    cut_target_t target;
+    reset_data_t reset_data;
+    cut_class_value = 32'h09E3_2564;
+    cut_class_next = 32'h08C5_A9EB;
+    write_class(CUT_WRITE_CLASS, cut_class_value[27:0]);
+    wrong_main = '{0, 0};
+    wrong_other = 0;
+
+    // address on A - 1, 2-cycle reset
+    for (int k = 0; k < CUT_MAIN_COUNT; k++) begin
+      reset_data = k % 2 == 0 ? RESET_DATA_CHANGING : RESET_DATA_ZERO;
+      case (k / 8)
+        5, 6: target = CUT_TARGET_NODE;
+        7: target = CUT_TARGET_CTRL;
+        default: target = CUT_TARGET_CLASS;
+      endcase
+      fabric_cut_case(target, reset_data, (k / 2) % 4, 0, 2, CUT_PIN_NS, CUT_PIN_NS, wrong);
+      if (wrong) wrong_main[k % 2]++;
+    end
+
+    // address on A - 2, 3-cycle reset, rise 1 ns after A + 1
+    for (int k = 0; k < CUT_OTHER_COUNT; k++) begin
+      reset_data = k % 2 == 0 ? RESET_DATA_CHANGING : RESET_DATA_ZERO;
+      target = k % 4 < 2 ? CUT_TARGET_CLASS : CUT_TARGET_NODE;
+      fabric_cut_case(target, reset_data, k % 4, k / 4 == 0 ? 1 : 0, k / 4 == 1 ? 3 : 2, CUT_PIN_NS,
+                      k / 4 == 2 ? 1.0 : CUT_PIN_NS, wrong);
+      if (wrong) wrong_other++;
+    end
+    $display("fabric_cut: writes with the address on A - 1 and a 2-cycle reset %s %0d of %0d (a), %0d of %0d (b)",
+             "landed with other data in", wrong_main[0], CUT_MAIN_COUNT / 2, wrong_main[1], CUT_MAIN_COUNT / 2);
+    $display("fabric_cut: other cuts landed with other data in %0d of %0d", wrong_other, CUT_OTHER_COUNT);
+
+    // address on A - 1, 2-cycle reset, late fall
+    foreach (late_fall[f]) begin
+      wrong_late = '{0, 0};
+      for (int k = 0; k < CUT_LATE_COUNT; k++) begin
+        reset_data = k % 2 == 0 ? RESET_DATA_CHANGING : RESET_DATA_ZERO;
+        target = k < CUT_LATE_COUNT / 2 ? CUT_TARGET_CLASS : CUT_TARGET_NODE;
+        fabric_cut_case(target, reset_data, (k / 2) % 4, 0, 2, late_fall[f], CUT_PIN_NS, wrong);
+        if (wrong) wrong_late[k % 2]++;
+      end
+      $display("fabric_cut: writes with the pin falling %.3f ns after edge A - 1 %s %0d of %0d (a), %0d of %0d (b)",
+               late_fall[f], "landed with other data in", wrong_late[0], CUT_LATE_COUNT / 2, wrong_late[1],
+               CUT_LATE_COUNT / 2);
+    end
+  endtask
+
   initial begin
     wait_cycles(1);
     case (test)
@@ -3152,8 +3437,14 @@ module tonalite_mdu_tb;
         run_fabric_reset();
         power_up_again("fabric_reset");
         run_fabric_table();
+        run_fabric_cut();
       end
       "fabric_table": run_fabric_table();
+      "fabric_cut": begin
+        bring_up(5'd10, 5'd10);
+        enable_router("fabric_cut");
+        run_fabric_cut();
+      end
       default: report_error($sformatf("unknown test %s", test));
     endcase
     finish_run();

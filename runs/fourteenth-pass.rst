@@ -1,0 +1,83 @@
+Fourteenth pass
+===============
+
+Writes cut by a fabric reset
+----------------------------
+
+The AHB-Lite slave takes ``HWDATA`` on the edge that ends a write's first
+data-phase cycle and raises its request there. A fabric reset reaches the
+slave two ``fab_clk`` edges after the pin is first sampled low, so a write
+whose address was sampled on edge A-1, with the pin falling just after it,
+still took ``HWDATA`` on edge A and raised its request; the slave dropped
+it on edge F = A+2. The ``clk`` side's fabric reset, synchronized from the
+pin, could end before F after a 2-cycle reset, so the request was still
+seen and the write was carried out with whatever ``HWDATA`` held after the
+pin fell. A master on the same reset no longer drives the write's data by
+then (AMBA 3 AHB-Lite, reset), and ``CLASS``, ``NODE`` and ``CTRL`` took
+values that no master wrote. A pin that fell less than one ``clk`` cycle
+before edge A could also let the ``clk`` side see the request before its
+own reset arrived.
+
+Two changes to the top's crossing mend it:
+
+- The ``clk`` side leaves the fabric reset only once the slave's own
+  synchronized reset, passed into ``clk`` by a third synchronizer, has
+  ended too, so the request that the slave raised after the fall has
+  dropped by then (``mdu_reset``).
+- The ``clk`` side carries out a request only after seeing it for two
+  cycles (``mdu_cfg``). The pin's synchronizer on ``clk`` then always
+  resets it first when the pin fell before the slave took the data.
+
+The second adds one ``clk`` cycle to every access. Measured over 400
+accesses of each kind at the rated clocks, a single ``NODE`` access took
+5 wait states (4 or 5 before), a ``CLASS`` read 6 or 7 (6), a ``CLASS``
+write 20 (19 or 20), and accesses whose address phase overlapped the
+previous data phase 6 or 7 (``NODE``) and 21 or 22 (``CLASS`` writes), as
+before. The interface specification now gives 5 to 8 wait states and 20
+to 24 for a ``CLASS`` write; the lower bound follows from the request's
+three ``clk`` edges before it is carried out (over 2.67 ns), which always
+miss the first ``fab_clk`` edge of the acknowledge's synchronizer.
+
+The last part of the ``fabric_reset`` run cuts 140 writes: 64 with the
+pin 25 ps after edge A-1 over the four quarters of the ``clk`` phase
+(``CLASS[57]``, ``NODE`` with five unicast probes after each, ``CTRL``),
+12 with the address on A-2, a 3-cycle reset or a later rise, and 64 with
+the pin falling 0.5, 1.0, 1.5 and 1.85 ns after edge A-1, with and without
+a ``clk`` edge between the fall and edge A. The master drives other data
+(case a) or zero (case b) from the fall, and each register is read back on
+edge F+30. Writes that landed with other data, per 8 or 32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - fall 25 ps, (a) and (b) of 32
+     - fall 1.5 and 1.85 ns, (a) and (b) of 8
+   * - before the mend, STAGE_DEPTH 1 and 3, seeds 1 to 4
+     - 6 to 8 each
+     - 4 each
+   * - ``mdu_reset`` change alone
+     - 0
+     - 4 each
+   * - ``mdu_cfg`` change alone
+     - 0
+     - 0
+   * - both
+     - 0
+     - 0
+
+Falls at 0.5 and 1.0 ns failed 1 to 3 times in 8 before the mend. With
+both changes all twelve runs pass at STAGE_DEPTH 1 and at 3, and
+``fabric_reset`` passes with seeds 1 to 4 at both depths; ``make xcheck``
+passes. The ``mdu_cfg`` change alone passes every case, since after a
+2-cycle reset the ``clk`` side gets at most one look at the request before
+the slave drops it; no case shows that the longer reset is needed at the
+rated clocks, and it stays for clock ratios where the ``clk`` side would
+look twice. Known limits of the cases: the late slots sit on an 8 ps grid
+and are barely spread, no traffic runs during the cuts apart from the
+``NODE`` probes, and the ``CTRL`` cuts write 1 over 1.
+
+The same cause let a 2-cycle fabric reset leave a stale acknowledge for an
+access to a register other than ``CLASS``, which the previous pass listed
+from the RTL alone; it no longer arises, since the ``clk`` side stays in
+reset until the slave's request has dropped.

@@ -7,13 +7,12 @@ hardened port partitions (`mdu_port_ew` twice, `mdu_port_ns` twice) in a pinwhee
 
 ![Top level after placement, eleventh pass: four partitions in a pinwheel around the centre, which holds the top's logic and its 17 SRAMs; the four channel mouths between partitions hold no cells](runs/pictures/tonalite_mdu_eleventh_place.png)
 
-**The design is not signed off.** The RTL changed at 7806972 (class table writes wait for older lookups, design
-review R6), and both partitions were laid out again on it (twelfth pass, runs/twelfth-pass.rst). `mdu_port_ns` and
-`mdu_port_ew` each end `signoff run` with SIGNOFF PASS. The top of this pass has been synthesized, placed and clocked
-on the partitions' views; it has not been routed or signed off, so the top's figures in the table still come from
-the ninth pass, a layout of the RTL before 1639773, and are marked so. The table gives each target's latest measured
-figure and the run that made it. Every figure that involves the SRAMs rests on their abstract models and is an
-estimate.
+**The design is not signed off.** The RTL last changed in the top alone: a write whose data the AHB-Lite slave
+samples after `fab_rst_n` falls is no longer carried out (fourteenth pass, runs/fourteenth-pass.rst). Both partitions
+were laid out again from synthesis on this RTL, whose partition modules are those of 7806972, and the top is being laid
+out on their views; it has not been routed or signed off, so the top's figures in the table still come from the ninth
+pass, a layout of the RTL before 1639773, and are marked so. The table gives each target's latest measured figure and
+the run that made it. Every figure that involves the SRAMs rests on their abstract models and is an estimate.
 
 ## Targets and measured results
 
@@ -41,8 +40,12 @@ table accesses across a fabric reset (its last part, a `CLASS` write that waits 
 fabric reset of 2, 3 or 4 cycles cuts its transfer, fails there on the class table's assertions). In that part a write
 on edge F+2 that would end the waiting write early is caught by the assertion alone, since the bench cannot tell which
 flits a write some 10 cycles early would move; a simulation without assertions, such as sign-off's mutation runs, does
-not see it. The bench never sees a cut write that is not carried out, because at the rated clocks it always reaches the
-router before the reset does. `signoff run`'s coverage
+not see it. The last part of `fabric_reset` cuts 140 writes of `CLASS[57]`, `NODE`
+and `CTRL` by fabric resets of 2 and 3 cycles, with a master on the same reset that drives other data or zero once the
+pin has fallen, and each register must read back its old value or the written one. It fails on the RTL before the
+mend (some 6 to 8 of 32 early falls in each case, and every late fall with no `clk` edge before the slave samples the
+data) and passes at STAGE_DEPTH 1 and 3. The `clk` side's two-cycle look at the request alone also passes every case,
+so no case shows that its longer fabric reset is needed at the rated clocks. `signoff run`'s coverage
 and mutation checks pass on both partitions (thirteenth pass, ceb5e61, runs/signoff/mdu_port_*-thirteenth.txt). Since
 then `table_write` also makes a flit of a class whose write still waits at `xm` and at `ym` meet those inputs' route
 copies. Sign-off's mutation check alone (`--only mutants`, on `mdu_port_ew` before the `ym` cases were added) then killed the stale-class guard mutants on both
@@ -75,19 +78,15 @@ The main open items are:
   interface specification allows, and its lookups stay a cycle further behind after each until the stream pauses or
   its multicast region fills. Every flit still takes the entry that stood when it arrived (design review R6).
 - A credit spacing above 2,048 cycles can still starve a flit that enters a ring (design review B).
-- A fabric reset of two cycles can end on the router side before the fabric side has dropped its request, so the
-  router side may still carry out the access that the reset cut. For a `CLASS` access the acknowledge then stays low.
-  For any other register the router side raises its acknowledge for a few `clk` cycles, and at some phases of the two
-  clocks the fabric side could take it as the answer to the access sampled on edge F+2. This follows from the RTL and
-  has not been simulated, and no bench run covers it.
 
 ## RTL freeze
 
 The RTL proposed for freezing at c498268 has been superseded. Commit 1639773 mended the starvation guard and the class
 lookups, and the twelfth pass (runs/twelfth-pass.rst) makes a table write wait at each table until the flits that
 arrived before it have been looked up, so that they take the old entry whatever the number of classes in turn. The
-thirteenth pass keeps table accesses and their wait across a fabric reset (ceb5e61), a change to the top's `mdu_cfg`
-alone. We propose to freeze the RTL of ceb5e61 once the top has been laid out and signed off on it. One limit stands
+thirteenth pass keeps table accesses and their wait across a fabric reset (ceb5e61), and the fourteenth drops a write
+whose data the AHB-Lite slave samples after `fab_rst_n` falls; both change the top's `mdu_cfg` and `mdu_reset` alone.
+We propose to freeze the RTL of the fourteenth pass once the top has been laid out and signed off on it. One limit stands
 and is listed: credit spacings above 2,048 cycles (B). The floorplans that the freeze would fix are these.
 
 | outline | size | utilization |
