@@ -81,3 +81,48 @@ The same cause let a 2-cycle fabric reset leave a stale acknowledge for an
 access to a register other than ``CLASS``, which the previous pass listed
 from the RTL alone; it no longer arises, since the ``clk`` side stays in
 reset until the slave's request has dropped.
+
+Partitions
+----------
+
+The build folder of the earlier passes was gone, so both partitions were
+laid out again from synthesis on 9011a9b, whose partition modules are
+those of 7806972, with the same commands as the twelfth pass: ``make
+final-X ECO=1 THREADS=4``, ``signoff run --only parasitics``, the patch
+stage at 4 threads (``PATCH_SETUP_MARGIN=15`` on ``mdu_port_ew``) and
+``signoff run --record -j 3``. The two builds ran side by side in 2 hours 4
+minutes. The layouts are not those of the twelfth pass: the same flow on
+the same RTL gave slightly different figures on this machine (before the
+ECO, -129.6 ps against -124.7 ps on ``mdu_port_ns``), so both were signed
+off again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``mdu_port_ew``
+     - ``mdu_port_ns``
+   * - before the ECO (own extraction): setup, hold
+     - -8.2 ps, +3.5 ps
+     - -129.6 ps, -16.2 ps
+   * - after the ECO (own extraction): setup, hold
+     - +7.2 ps, +6.9 ps
+     - +11.3 ps, +4.3 ps
+   * - patch on sign-off's SPEF
+     - 83 nets changed
+     - 60 nets changed, 2 nets split by a buffer
+   * - sign-off
+     - SIGNOFF PASS, 27 checks; setup +15.1 ps, hold +10.0 ps
+       (runs/signoff/mdu_port_ew-fourteenth.txt)
+     - SIGNOFF PASS, 28 checks; setup +12.6 ps, hold +10.0 ps
+       (runs/signoff/mdu_port_ns-fourteenth.txt)
+   * - static IR (sign-off), VDD and VSS
+     - 0.59%, 0.62%
+     - 0.56%, 0.56%
+   * - routed cells, SLVT share
+     - 30,105, 5.8%
+     - 30,684, 3.8%
+
+Sign-off's mutation check left the same survivors as the thirteenth pass:
+bit 3 of ``owed`` and the per-entry write of ``entry_side`` on both
+levels, and ``go_west`` in the X+ continuation on ``mdu_port_ns``.

@@ -7,20 +7,20 @@ mdu_port_ew,bench_starvation_wait_cycles,42
 mdu_port_ew,bench_vc0_flits_per_cycle,1
 mdu_port_ew,bench_vc1_flits_per_cycle,1
 mdu_port_ew,bench_vc2_flits_per_cycle,1
-mdu_port_ew,bench_workload_end_ns,2051.7
-mdu_port_ew,bench_workload_start_ns,719.7
-mdu_port_ew,cell_area_um2,3953.06
+mdu_port_ew,bench_workload_end_ns,2056.2
+mdu_port_ew,bench_workload_start_ns,724.2
+mdu_port_ew,cell_area_um2,3952.93
 mdu_port_ew,core_area_um2,8989.3
 mdu_port_ew,die_area_um2,9235.12
 mdu_port_ew,excepted_endpoints,0
 mdu_port_ew,exceptions,6
-mdu_port_ew,hold_slack_ns,0.010009
+mdu_port_ew,hold_slack_ns,0.010006
 mdu_port_ew,period_ns,0.8888
-mdu_port_ew,power_mw,67.3764
-mdu_port_ew,setup_slack_ns,0.016546
+mdu_port_ew,power_mw,67.3335
+mdu_port_ew,setup_slack_ns,0.015067
 mdu_port_ew,synth_cells,22278
 mdu_port_ew,timed_endpoints,33288
-mdu_port_ew,wire_length_um,263863
+mdu_port_ew,wire_length_um,263754
 mdu_port_ns,bench_credit_return_cycles,5
 mdu_port_ns,bench_credit_to_send_cycles,5
 mdu_port_ns,bench_head_latency_cycles,6
@@ -29,20 +29,20 @@ mdu_port_ns,bench_starvation_wait_cycles,42
 mdu_port_ns,bench_vc0_flits_per_cycle,1
 mdu_port_ns,bench_vc1_flits_per_cycle,1
 mdu_port_ns,bench_vc2_flits_per_cycle,1
-mdu_port_ns,bench_workload_end_ns,2051.7
-mdu_port_ns,bench_workload_start_ns,719.7
-mdu_port_ns,cell_area_um2,3985.24
+mdu_port_ns,bench_workload_end_ns,2056.2
+mdu_port_ns,bench_workload_start_ns,724.2
+mdu_port_ns,cell_area_um2,3983.77
 mdu_port_ns,core_area_um2,8989.3
 mdu_port_ns,die_area_um2,9235.12
 mdu_port_ns,excepted_endpoints,0
 mdu_port_ns,exceptions,6
-mdu_port_ns,hold_slack_ns,0.005152
+mdu_port_ns,hold_slack_ns,0.010005
 mdu_port_ns,period_ns,0.8888
-mdu_port_ns,power_mw,67.4806
-mdu_port_ns,setup_slack_ns,0.006449
+mdu_port_ns,power_mw,67.4303
+mdu_port_ns,setup_slack_ns,0.012612
 mdu_port_ns,synth_cells,22278
 mdu_port_ns,timed_endpoints,33288
-mdu_port_ns,wire_length_um,265157
+mdu_port_ns,wire_length_um,264525
 tonalite_mdu,bench_credit_return_cycles,5
 tonalite_mdu,bench_credit_to_send_cycles,5
 tonalite_mdu,bench_head_latency_cycles,6

@@ -18,20 +18,20 @@ the run that made it. Every figure that involves the SRAMs rests on their abstra
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +16.5 ps and `mdu_port_ns` +6.4 ps (sign-off, thirteenth pass, same layouts as the twelfth); top of the thirteenth pass (ceb5e61) after the clock tree: -60.4 ps (flow's estimate), at global route after repair: -86.4 ps on 90 endpoints, worst at `scan_out[6]` (repair's own measure; the eleventh pass had -244.2 ps on 3,157); routed top of the ninth pass (previous RTL) before its ECO: -187.3 ps on 192 endpoints | sign-off of both partitions, thirteenth pass (runs/signoff/mdu_port_*-thirteenth.txt); runs/thirteenth-pass.rst; runs/top-ninth-pass.rst | met in both partitions; open at the top |
-| hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+10.0 ps on `mdu_port_ew` and +5.2 ps on `mdu_port_ns`, thirteenth pass); routed top of the ninth pass (previous RTL): -75.0 ps at FF on 650 endpoints, -79.2 ps at SS (scan hops into the local input's head registers) and -51.7 ps at SS on 1,434 link outputs | sign-off of both partitions, thirteenth pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
-| fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | both partitions met in capture and shift at every corner (thirteenth pass). Link and chain pins are timed in test from the scan clock of the partition or level behind them at every level (1639773); the top has not been signed off on that definition | sign-off of both partitions, thirteenth pass | met in both partitions; open at the top |
-| throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check of both partitions, thirteenth pass | met in RTL simulation |
-| head latency | at most 10 cycles | 6 cycles at STAGE_DEPTH 1 (8 at 3) | sign-off bench check, thirteenth pass; `make -f tb/bench.mk bench` at STAGE_DEPTH 3 | met in RTL simulation |
-| cells per level | at most 38,000 | `mdu_port_ew` 30,100 and `mdu_port_ns` 30,705 routed (twelfth pass); top 44,818 routed (ninth pass, previous RTL, with 4,502 hold buffers from the clock stage) | runs/eleventh-pass.rst, runs/top-ninth-pass.rst | met in the partitions; over the ceiling at the top |
+| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +15.1 ps and `mdu_port_ns` +12.6 ps (sign-off, fourteenth pass, 9011a9b); top of the thirteenth pass (ceb5e61) after the clock tree: -60.4 ps (flow's estimate), at global route after repair: -86.4 ps on 90 endpoints, worst at `scan_out[6]` (repair's own measure; the eleventh pass had -244.2 ps on 3,157); routed top of the ninth pass (previous RTL) before its ECO: -187.3 ps on 192 endpoints | sign-off of both partitions, fourteenth pass (runs/signoff/mdu_port_*-fourteenth.txt); runs/thirteenth-pass.rst; runs/top-ninth-pass.rst | met in both partitions; open at the top |
+| hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+10.0 ps on `mdu_port_ew` and +10.0 ps on `mdu_port_ns`, fourteenth pass); routed top of the ninth pass (previous RTL): -75.0 ps at FF on 650 endpoints, -79.2 ps at SS (scan hops into the local input's head registers) and -51.7 ps at SS on 1,434 link outputs | sign-off of both partitions, fourteenth pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
+| fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | both partitions met in capture and shift at every corner (fourteenth pass). Link and chain pins are timed in test from the scan clock of the partition or level behind them at every level (1639773); the top has not been signed off on that definition | sign-off of both partitions, fourteenth pass | met in both partitions; open at the top |
+| throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check of both partitions, fourteenth pass | met in RTL simulation |
+| head latency | at most 10 cycles | 6 cycles at STAGE_DEPTH 1 (8 at 3) | sign-off bench check, fourteenth pass; `make -f tb/bench.mk bench` at STAGE_DEPTH 3 | met in RTL simulation |
+| cells per level | at most 38,000 | `mdu_port_ew` 30,105 and `mdu_port_ns` 30,684 routed (fourteenth pass); top 44,818 routed (ninth pass, previous RTL, with 4,502 hold buffers from the clock stage) | runs/fourteenth-pass.rst, runs/top-ninth-pass.rst | met in the partitions; over the ceiling at the top |
 | whole design | about 95,000 instances | about 168,900 standard cells (both partitions of the eleventh pass twice each and the ninth pass's top of 44,818; taps, decaps and fill aside); 119,100 at synthesis | runs/eleventh-pass.rst, runs/top-ninth-pass.rst, runs/first-synthesis.rst | open: well above the plan |
 | scan | 8 chains a level, at most 900 flops | 8 chains of at most 564 flops in each partition and of at most 693 at the top (eleventh pass, from the stitch); `make scan-shift` flushed all 40 chains on the ninth pass's final netlists and has not run on the eleventh | scan stitch, eleventh pass; `make scan-shift`, ninth pass (runs/top-ninth-pass.rst) | met at the stitch; flush not rerun |
-| Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 5.8% and `mdu_port_ns` 3.8% routed (twelfth pass); top 4.4% routed (ninth pass) | runs/eleventh-pass.rst, runs/top-ninth-pass.rst | met |
+| Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 5.8% and `mdu_port_ns` 3.8% routed (fourteenth pass); top 4.4% routed (ninth pass) | runs/fourteenth-pass.rst, runs/top-ninth-pass.rst | met |
 | partition utilization | 56% at floorplan | 56.4% (176.31 x 52.38 um, both levels) | `scripts/check_targets.tcl` | met |
 | top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; the routed top of the ninth pass leaves 100 router violations, 70 of them at the partitions' inner edges |
-| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | both partitions within 0.8% on both rails (twelfth pass); routed top of the ninth pass 2.35% on VDD and 2.12% on VSS at the wclk driver of input SRAM slice 5 | sign-off of both partitions, eleventh pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
+| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ew` 0.59% VDD and 0.62% VSS, `mdu_port_ns` 0.56% on both (sign-off, fourteenth pass); routed top of the ninth pass 2.35% on VDD and 2.12% on VSS at the wclk driver of input SRAM slice 5 | sign-off of both partitions, fourteenth pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
 | static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.398% VDD, 0.344% VSS, `mdu_port_ns` 0.505%, 0.483%, top 1.570%, 1.432%, all routed, on the top's shift activity (ninth pass, previous RTL; not run on the eleventh) | `make shift-ir`, ninth pass (97740ad, runs/top-ninth-pass.rst) | met on the ninth pass; not rerun |
-| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ns`: SIGNOFF PASS (28 checks); `mdu_port_ew`: SIGNOFF PASS (27 checks) (thirteenth pass, ceb5e61, recorded). Top: not signed off on the RTL of the thirteenth pass; its last sign-off (ninth pass, previous RTL) was SIGNOFF OPEN with 22 checks passed | runs/signoff/mdu_port_ns-thirteenth.txt, runs/signoff/mdu_port_ew-thirteenth.txt, runs/signoff/tonalite_mdu-ninth.txt, runs/signoff.csv | both partitions signed off; the top open |
+| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ns`: SIGNOFF PASS (28 checks); `mdu_port_ew`: SIGNOFF PASS (27 checks) (fourteenth pass, 9011a9b, recorded). Top: not signed off on the RTL of the fourteenth pass; its last sign-off (ninth pass, previous RTL) was SIGNOFF OPEN with 22 checks passed | runs/signoff/mdu_port_ns-fourteenth.txt, runs/signoff/mdu_port_ew-fourteenth.txt, runs/signoff/tonalite_mdu-ninth.txt, runs/signoff.csv | both partitions signed off; the top open |
 
 Function is checked by the twelve runs of the top-level testbench, which pass at STAGE_DEPTH 1 and 3
 (`make -f tb/bench.mk bench`, and sign-off's bench check on both partitions of the twelfth pass). `starvation` fails
@@ -46,15 +46,14 @@ pin has fallen, and each register must read back its old value or the written on
 mend (some 6 to 8 of 32 early falls in each case, and every late fall with no `clk` edge before the slave samples the
 data) and passes at STAGE_DEPTH 1 and 3. The `clk` side's two-cycle look at the request alone also passes every case,
 so no case shows that its longer fabric reset is needed at the rated clocks. `signoff run`'s coverage
-and mutation checks pass on both partitions (thirteenth pass, ceb5e61, runs/signoff/mdu_port_*-thirteenth.txt). Since
-then `table_write` also makes a flit of a class whose write still waits at `xm` and at `ym` meet those inputs' route
-copies. Sign-off's mutation check alone (`--only mutants`, on `mdu_port_ew` before the `ym` cases were added) then killed the stale-class guard mutants on both
-partitions, and on `mdu_port_ns` the pending write's data bit 21 and load enable too. The survivors are listed as
+and mutation checks pass on both partitions (fourteenth pass, 9011a9b, runs/signoff/mdu_port_*-fourteenth.txt), with
+the stale-class guard mutants killed by `table_write`'s route-copy cases on `xm` and `ym`. The survivors are listed as
 misses: bit 3 of `owed` in the credit return, and the per-entry write of `entry_side`, which no flit reaches after a
 reset, on both partitions; `go_west` in the X+ continuation of the route function on `mdu_port_ns`, where it cannot be
 reached. The route-copy cases have little slack in time: their probe flit is accepted 0 to 2 cycles after the
 earliest cycle that the bench allows, and a change of the credit loop or of the crossing's latency makes them fail
 with a message from the bench rather than pass silently.
+
 The main open items are:
 
 - The top has not been signed off on the RTL of the thirteenth pass (ceb5e61). It was synthesized, placed, clocked
@@ -118,8 +117,8 @@ for `make model` only.
 | `make flat-timing` | timing across the hierarchy in every mode at SS and FF, on each level's newest database |
 | `make signoff` | every level to GDS from the committed files (partitions through the ECO, sign-off's extraction and the patch stage; the top through its ECO), `signoff run` at every level and the scripts above on the routed databases |
 
-`make ci` passed all nine items at commit ceb5e61 from a fresh clone with an empty HOME (and at e288c79 in about 50 minutes with
-`CI_JOBS=2 CI_THREADS=2` on a shared machine). Build products go to `build/`, which is never committed. Keep it a link to a folder outside the checkout if the disk
+`make ci` passed all nine items at commit 9011a9b from a fresh clone with an empty HOME, in about 16 minutes with
+`CI_JOBS=2 CI_THREADS=2` beside other runs. Build products go to `build/`, which is never committed. Keep it a link to a folder outside the checkout if the disk
 is small; every result is rebuilt from the committed files.
 
 ## Repository
