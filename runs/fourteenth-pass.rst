@@ -126,3 +126,124 @@ off again.
 Sign-off's mutation check left the same survivors as the thirteenth pass:
 bit 3 of ``owed`` and the per-entry write of ``entry_side`` on both
 levels, and ``go_west`` in the X+ continuation on ``mdu_port_ns``.
+
+Top: synthesis to the clock tree
+--------------------------------
+
+The top was synthesized on 9011a9b (34,942 cells), placed (-4.2 ps on the
+flow's estimate, 39,435 cells) and clocked on the partitions' final views
+of this pass, at 12 threads (``TOP_THREADS=12``). The clock stage came out
+as on the thirteenth pass: -71.9 ps in every mode, 45,137 cells, the
+ungated registers at 604.3 ps and the gated ones at 474.2 ps at SS, and
+hold repair stopped at its cap of 4,487 buffers with 5,756 endpoints short
+at its start. The clock-pin step's first global route left 31 congested
+edges (78 on the thirteenth pass).
+
+Hold repair at the cap
+----------------------
+
+Hold repair was run again on the stage's database from before it
+(``4_cts_setup.odb``), in sessions apart from the flow, and the endpoints
+that it left were listed, worst over SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints left
+     - before repair (FF)
+     - repair as in the flow
+     - hold cells alone
+   * - link inputs and the partitions' ``scan_in`` and handshake pins,
+       from ports (wires kept out of repair)
+     - 4,264
+     - 4,264, -696.9 ps
+     - 4,264, -696.9 ps
+   * - input SRAM write data
+     - 640
+     - 634, -63.2 ps
+     - 0
+   * - scan hops into top registers
+     - 737
+     - 270, -159.4 ps
+     - 4, -23.9 ps (from ``scan_in`` ports)
+   * - partition crossbar inputs
+     - 1,213
+     - 48, -48.1 ps
+     - 0
+   * - other top registers and partition pins
+     - about 520
+     - 28
+     - 0
+   * - cells added
+     -
+     - 4,487 ``BUFx2``, at the cap
+     - 3,262, nearly all ``HB4xp67`` (RVT), stopped on its own
+
+In the flow, repair had the kit's LVT hold cells and every buffer to choose
+from, and took ``BUFx2`` (RVT) each time. It adds some 8 ps at FF, so repair
+strung up to 13 of them on one SRAM data bit (the input SRAM write data
+needs 50 ps of hold) and 11 on a ``source_flit`` bit, and reached the cap
+with some thousand endpoints still short. With plain buffers barred and
+the LVT and RVT hold cells free, the same repair mended every endpoint but
+the link wires with 3,262 cells. The link wires' -697 ps at SS is the
+test-mode timing of the link and chain pins from the clock's ideal edge,
+which the README's open items describe; the listing does not separate
+the modes.
+
+Top: global route
+-----------------
+
+The global-route stage routed afresh with 15 congested edges (19 on the
+thirteenth pass) and none after repair. Its setup repair started from
+-213.8 ps on 4,086 endpoints and ended at -54.5 ps, the worst at
+``scan_out[31]``, with 1,806 endpoints under its 40 ps margin (repair's own
+figures on the global route's parasitics; the thirteenth pass ended at
+-86.4 ps). The stage took 103 minutes at 12 threads on a machine that was
+also running other jobs. The detailed route started from this database at
+02:25 at 12 threads, bounded at 16 rounds.
+
+Trial: the clock stage with hold cells alone
+--------------------------------------------
+
+The clock stage was run once more from the same placement, outside the
+flow (3 threads), with ``repair_link_hold`` barring every ``BUF*`` cell and
+freeing the kit's LVT and RVT hold cells (``HB*``) for its repair only, and
+restoring the flow's cell list after it:
+
+.. code-block:: tcl
+
+   set buffers [get_lib_cells BUF*]
+   set_dont_use $buffers
+   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
+   repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+   unset_dont_use $buffers
+   foreach pattern $::dont_use_cells {
+     set_dont_use [get_lib_cells $pattern]
+   }
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the clock stage (flow's report, SS)
+     - flow
+     - trial
+   * - standard cells
+     - 45,137
+     - 43,904
+   * - hold repair
+     - stopped at its cap (4,487 cells)
+     - ended below the cap
+   * - setup WNS, every mode
+     - -71.9 ps
+     - -71.8 ps
+   * - setup TNS, every mode
+     - -19,589.8 ps (1,083 endpoints on clk)
+     - -31,610.4 ps (1,308 endpoints on clk)
+
+The trial mends every hold miss that repair may touch and saves 1,233
+cells, but costs 12 ns of setup TNS on 225 more endpoints, since a hold
+cell adds far more delay at SS than at FF; the flow's global-route repair
+works on those. It was not taken into the flow, because the route of this
+pass had already started on the flow's clock stage, and whether the global
+route's repair recovers that TNS has not been run. It is the next step for
+the top, before its detailed route.

@@ -454,6 +454,40 @@ abstract SRAM models and is an estimate.
      - 45,024 cells after the clock tree
      - not counted
 
+   * - `fourteenth pass <fourteenth-pass.rst>`_
+     - mdu_port_ew
+     - 9011a9b
+     - sign-off (laid out again from synthesis)
+     - +15.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 30,105 cells
+     - not counted
+   * - `fourteenth pass <fourteenth-pass.rst>`_
+     - mdu_port_ns
+     - 9011a9b
+     - sign-off (laid out again from synthesis)
+     - +12.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 30,684 cells
+     - not counted
+   * - `fourteenth pass <fourteenth-pass.rst>`_
+     - tonalite_mdu
+     - 9011a9b
+     - detailed route, one round run (52,919 violations)
+     - -54.5 (repair's estimate at global route)
+     - -8,795.8 (repair's estimate)
+     - not judged before routing
+     - 0 congested edges
+     - not routed
+     - 45,137 cells after the clock tree
+     - not counted
+
 .. _bench-credit-timing.rst: bench-credit-timing.rst
 .. _top-partition-views.rst: top-partition-views.rst
 .. _top-rail-ties.rst: top-rail-ties.rst

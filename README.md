@@ -18,7 +18,7 @@ the run that made it. Every figure that involves the SRAMs rests on their abstra
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +15.1 ps and `mdu_port_ns` +12.6 ps (sign-off, fourteenth pass, 9011a9b); top of the thirteenth pass (ceb5e61) after the clock tree: -60.4 ps (flow's estimate), at global route after repair: -86.4 ps on 90 endpoints, worst at `scan_out[6]` (repair's own measure; the eleventh pass had -244.2 ps on 3,157); routed top of the ninth pass (previous RTL) before its ECO: -187.3 ps on 192 endpoints | sign-off of both partitions, fourteenth pass (runs/signoff/mdu_port_*-fourteenth.txt); runs/thirteenth-pass.rst; runs/top-ninth-pass.rst | met in both partitions; open at the top |
+| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +15.1 ps and `mdu_port_ns` +12.6 ps (sign-off, fourteenth pass, 9011a9b); top of the fourteenth pass (9011a9b) after the clock tree: -71.9 ps (flow's estimate), at global route after repair: -54.5 ps, worst at `scan_out[31]` (repair's own measure; the thirteenth pass had -86.4 ps); routed top of the ninth pass (previous RTL) before its ECO: -187.3 ps on 192 endpoints | sign-off of both partitions, fourteenth pass (runs/signoff/mdu_port_*-fourteenth.txt); runs/fourteenth-pass.rst; runs/top-ninth-pass.rst | met in both partitions; open at the top |
 | hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+10.0 ps on `mdu_port_ew` and +10.0 ps on `mdu_port_ns`, fourteenth pass); routed top of the ninth pass (previous RTL): -75.0 ps at FF on 650 endpoints, -79.2 ps at SS (scan hops into the local input's head registers) and -51.7 ps at SS on 1,434 link outputs | sign-off of both partitions, fourteenth pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
 | fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | both partitions met in capture and shift at every corner (fourteenth pass). Link and chain pins are timed in test from the scan clock of the partition or level behind them at every level (1639773); the top has not been signed off on that definition | sign-off of both partitions, fourteenth pass | met in both partitions; open at the top |
 | throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check of both partitions, fourteenth pass | met in RTL simulation |
@@ -56,13 +56,20 @@ with a message from the bench rather than pass silently.
 
 The main open items are:
 
-- The top has not been signed off on the RTL of the thirteenth pass (ceb5e61). It was synthesized, placed, clocked
-  (-60.4 ps, 45,024 cells, hold repair stopped at its cap of 4,473 buffers) and globally routed (no congested edge,
-  -86.4 ps on 90 endpoints after repair) on the partitions' final views. Its detailed route converged slowly and
-  left 809 violations after sixteen rounds (the ninth pass left 100), and was still running when this commit was made
-  (runs/thirteenth-pass.rst). The clock tree clocks the gated registers 130 ps ahead of the
-  ungated ones at SS, and most of the hold misses that repair works on are launched by gated registers; a trial that
-  padded the gate tree's root still hit the cap.
+- The top has not been laid out on the final RTL. On the RTL of 9011a9b and the partitions' views of the fourteenth
+  pass it was synthesized, placed, clocked (-71.9 ps, 45,137 cells, hold repair stopped at its cap of 4,487 buffers)
+  and globally routed (no congested edge; -54.5 ps after repair, repair's own estimate), and its detailed route had
+  run one round (52,919 violations) when this commit was made (runs/fourteenth-pass.rst). The detailed route of the
+  thirteenth pass converged slowly (809 violations after sixteen rounds, where the ninth pass left 100) and where its
+  violations lay has not been read. Items 1 to 3 of the RTL changes since the ninth pass (starvation guard at
+  1639773, class lookups after table writes at 7806972, table accesses across a fabric reset at ceb5e61) and the
+  mend of writes cut by a fabric reset (9011a9b) are therefore laid out and signed off in the partitions only; the
+  last finished layout of the top is the ninth pass, of the RTL before 1639773, whose sign-off ended SIGNOFF OPEN
+  (runs/signoff/tonalite_mdu-ninth.txt).
+- The clock stage's hold repair reaches its cap because it strings plain `BUFx2` cells, some 8 ps each at FF; a
+  trial with the kit's hold cells alone mended every hold miss that repair may touch with 1,233 fewer cells, but
+  left 12 ns more setup TNS after the clock stage, and has not been taken through global route
+  (runs/fourteenth-pass.rst). The gated registers are clocked 130 ps ahead of the ungated ones at SS.
 - The top's sign-off figures in the table are those of the ninth pass, a layout of the RTL before 1639773: setup
   -187.3 ps, hold -79.2 ps, 100 router violations (70 at the partitions' inner edges, with 4 LVS shorts and 13 DRC
   markers), static IR 2.35% against 1.6%, 44,818 cells against 38,000, and 4,285 ports with no buffer.
