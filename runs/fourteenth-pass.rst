@@ -247,3 +247,32 @@ works on those. It was not taken into the flow, because the route of this
 pass had already started on the flow's clock stage, and whether the global
 route's repair recovers that TNS has not been run. It is the next step for
 the top, before its detailed route.
+
+Top: where the detailed route's violations lie
+----------------------------------------------
+
+The detailed route left 52,919 violations after its first round and
+22,258 after its second (51,272 and 22,433 on the thirteenth pass). The
+report of the second round (21,629 listed, end-of-line keep-outs capped at
+10,000) was binned by type, layer and 20 um tile:
+
+- by layer: M2 9,159, M3 6,280, M4 3,977, M5 849, vias 1,145, the rest
+  under 200; by type: end-of-line keep-out 10,000, shorts 4,362, spacing
+  3,252, end-of-line spacing 2,626, cut spacing 970;
+- by region: 21,459 in the centre, 170 at the partitions' edges (129 at
+  ``u_port_xm``), against 70 of 100 at the inner edges on the ninth pass;
+- by tile: the band from y = 140 to 180 um and x = 60 to 160 um holds about
+  half, led by (140, 160) with 2,950 and (120, 160) with 1,789; the rest of
+  the centre has a few hundred a tile at most.
+
+That band holds the local input's control logic: in the 40 um square at
+x = 120 to 160, y = 140 to 180 lie some 4,100 cells, among them 475 scan
+flops and many AO22, AO221 and AO32 cells of ``entry_side``,
+``entry_route``, ``owed`` and ``fetch_addr``, at 39 to 46% of each tile's
+area and with few hold buffers. The violations are on M2 and M3, where the
+cells' pins are reached, so the band is hard to route locally although the
+global route shows no congested edge there. The control logic grew when
+table writes began to wait for older lookups (7806972), which the ninth
+pass did not have. Spreading those cells at placement (padding on the
+local input's logic, or a lower density there) is the change to try
+before the next detailed route; it has not been run.
