@@ -251,9 +251,44 @@ the top, before its detailed route.
 Top: where the detailed route's violations lie
 ----------------------------------------------
 
-The detailed route left 52,919 violations after its first round and
-22,258 after its second (51,272 and 22,433 on the thirteenth pass). The
-report of the second round (21,629 listed, end-of-line keep-outs capped at
+The detailed route (12 threads) left these violations after each round,
+against the thirteenth pass (7 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - fourteenth pass
+     - 52,919
+     - 22,258
+     - 20,604
+     - 4,607
+     - 2,266
+     - 1,556
+     - 1,139
+     - 991
+     - 861
+   * - thirteenth pass
+     - 51,272
+     - 22,433
+     - 21,531
+     - 6,423
+     - 4,141
+     - 3,238
+     - 2,634
+     - 2,355
+     - 1,947
+
+The nine rounds took 72 minutes. The report of the second round (21,629 listed, end-of-line keep-outs capped at
 10,000) was binned by type, layer and 20 um tile:
 
 - by layer: M2 9,159, M3 6,280, M4 3,977, M5 849, vias 1,145, the rest

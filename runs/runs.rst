@@ -479,7 +479,7 @@ abstract SRAM models and is an estimate.
    * - `fourteenth pass <fourteenth-pass.rst>`_
      - tonalite_mdu
      - 9011a9b
-     - detailed route, two rounds run (22,258 violations)
+     - detailed route, nine rounds run (861 violations)
      - -54.5 (repair's estimate at global route)
      - -8,795.8 (repair's estimate)
      - not judged before routing

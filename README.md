@@ -59,7 +59,7 @@ The main open items are:
 - The top has not been laid out on the final RTL. On the RTL of 9011a9b and the partitions' views of the fourteenth
   pass it was synthesized, placed, clocked (-71.9 ps, 45,137 cells, hold repair stopped at its cap of 4,487 buffers)
   and globally routed (no congested edge; -54.5 ps after repair, repair's own estimate), and its detailed route had
-  run two rounds (22,258 violations) when this commit was made (runs/fourteenth-pass.rst). The thirteenth pass's
+  run nine rounds (861 violations, against 1,947 after as many on the thirteenth pass) when this commit was made (runs/fourteenth-pass.rst). The thirteenth pass's
   route converged slowly (809 violations after sixteen rounds, where the ninth pass left 100); this pass's violations
   lie almost all on M2 and M3 in the band of the centre that holds the local input's control logic, not at the
   partitions' edges, and spreading those cells at placement has not been tried. Items 1 to 3 of the RTL changes since the ninth pass (starvation guard at
