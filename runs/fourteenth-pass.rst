@@ -259,36 +259,43 @@ against the thirteenth pass (7 threads):
 
    * - round
      - 0
-     - 1
-     - 2
      - 3
-     - 4
-     - 5
      - 6
-     - 7
      - 8
+     - 10
+     - 12
+     - 13
+     - 14
+     - 15
    * - fourteenth pass
      - 52,919
-     - 22,258
-     - 20,604
      - 4,607
-     - 2,266
-     - 1,556
      - 1,139
-     - 991
      - 861
+     - 529
+     - 285
+     - 194
+     - 156
+     - 148
    * - thirteenth pass
      - 51,272
-     - 22,433
-     - 21,531
      - 6,423
-     - 4,141
-     - 3,238
      - 2,634
-     - 2,355
      - 1,947
+     - 1,325
+     - 967
+     - 912
+     - 825
+     - 809
 
-The nine rounds took 72 minutes. The report of the second round (21,629 listed, end-of-line keep-outs capped at
+The sixteen rounds took 106 minutes, against some four hours on the
+thirteenth pass. Of the 148 violations left (72 shorts, 38 end-of-line
+keep-outs, 26 spacing; M2 52, M4 42, M6 22), 61 lie at the inner edge of
+``u_port_xm`` (44 of them against the partition's own obstruction) and 86
+in the local input's band described below, 60 of them in the tile at
+(140, 160) um; the ninth pass left 100, 70 of them at the partitions'
+inner edges. The route stage's database carries them; the ECO stage's
+route, which works on them, has not run. The report of the second round (21,629 listed, end-of-line keep-outs capped at
 10,000) was binned by type, layer and 20 um tile:
 
 - by layer: M2 9,159, M3 6,280, M4 3,977, M5 849, vias 1,145, the rest

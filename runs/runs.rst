@@ -479,7 +479,7 @@ abstract SRAM models and is an estimate.
    * - `fourteenth pass <fourteenth-pass.rst>`_
      - tonalite_mdu
      - 9011a9b
-     - detailed route, nine rounds run (861 violations)
+     - detailed route, 148 violations after sixteen rounds
      - -54.5 (repair's estimate at global route)
      - -8,795.8 (repair's estimate)
      - not judged before routing

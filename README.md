@@ -58,11 +58,11 @@ The main open items are:
 
 - The top has not been laid out on the final RTL. On the RTL of 9011a9b and the partitions' views of the fourteenth
   pass it was synthesized, placed, clocked (-71.9 ps, 45,137 cells, hold repair stopped at its cap of 4,487 buffers)
-  and globally routed (no congested edge; -54.5 ps after repair, repair's own estimate), and its detailed route had
-  run nine rounds (861 violations, against 1,947 after as many on the thirteenth pass) when this commit was made (runs/fourteenth-pass.rst). The thirteenth pass's
-  route converged slowly (809 violations after sixteen rounds, where the ninth pass left 100); this pass's violations
-  lie almost all on M2 and M3 in the band of the centre that holds the local input's control logic, not at the
-  partitions' edges, and spreading those cells at placement has not been tried. Items 1 to 3 of the RTL changes since the ninth pass (starvation guard at
+  and globally routed (no congested edge; -54.5 ps after repair, repair's own estimate), and its detailed route ended
+  its sixteen rounds with 148 violations (809 on the thirteenth pass, 100 on the ninth): 61 at the inner edge of
+  `u_port_xm` and 86 in the band of the centre that holds the local input's control logic, where the early rounds'
+  violations crowded on M2 and M3. Spreading those cells at placement has not been tried, and the final stage,
+  the ECO and sign-off had not run on this layout when this commit was made (runs/fourteenth-pass.rst). Items 1 to 3 of the RTL changes since the ninth pass (starvation guard at
   1639773, class lookups after table writes at 7806972, table accesses across a fabric reset at ceb5e61) and the
   mend of writes cut by a fabric reset (9011a9b) are therefore laid out and signed off in the partitions only; the
   last finished layout of the top is the ninth pass, of the RTL before 1639773, whose sign-off ended SIGNOFF OPEN
