@@ -62,10 +62,11 @@ The main open items are:
   its sixteen rounds with 148 violations (809 on the thirteenth pass, 100 on the ninth): 61 at the inner edge of
   `u_port_xm` and 86 in the band of the centre that holds the local input's control logic, where the early rounds'
   violations crowded on M2 and M3. Spreading those cells at placement has not been tried, and the final stage,
-  the ECO and sign-off had not run on this layout when this commit was made (runs/fourteenth-pass.rst). Items 1 to 3 of the RTL changes since the ninth pass (starvation guard at
-  1639773, class lookups after table writes at 7806972, table accesses across a fabric reset at ceb5e61) and the
-  mend of writes cut by a fabric reset (9011a9b) are therefore laid out and signed off in the partitions only; the
-  last finished layout of the top is the ninth pass, of the RTL before 1639773, whose sign-off ended SIGNOFF OPEN
+  the ECO and sign-off had not run on this layout when this commit was made (runs/fourteenth-pass.rst). The RTL changes since the ninth pass
+  are therefore not laid out at the top: the starvation guard (1639773), the class lookups after table writes
+  (7806972), table accesses across a fabric reset (ceb5e61) and the mend of writes cut by a fabric reset (9011a9b).
+  Of these only the class lookups reach the partitions, where they are laid out and signed off. The last finished
+  layout of the top is the ninth pass, of the RTL before 1639773, whose sign-off ended SIGNOFF OPEN
   (runs/signoff/tonalite_mdu-ninth.txt).
 - The clock stage's hold repair reaches its cap because it strings plain `BUFx2` cells, some 8 ps each at FF; a
   trial with the kit's hold cells alone mended every hold miss that repair may touch with 1,233 fewer cells, but
