@@ -318,3 +318,51 @@ table writes began to wait for older lookups (7806972), which the ninth
 pass did not have. Spreading those cells at placement (padding on the
 local input's logic, or a lower density there) is the change to try
 before the next detailed route; it has not been run.
+
+Top: final stage and a partial sign-off
+---------------------------------------
+
+The route stage ended with 117 violations after its last round (a
+seventeenth, which the bound of 16 lets the router run). The final stage
+was made from the route stage's database (``TOP_ECO=0``, no ECO) and
+``signoff run --only routing,slack -j 8`` ran on it; the other checks,
+among them DRC, LVS, IR and the bench, were not run. Both ended OPEN
+(runs/signoff/tonalite_mdu-fourteenth-route-stage.txt, with the pending
+rows' reasons, which are the ninth pass's, left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - worst
+     - endpoints short
+   * - setup, func, SS
+     - -213.1 ps (``u_port_ym/xb_dropped`` to ``u_cfg.dropped_q[3]``)
+     - 1,874 of 17,104
+   * - setup, capture, SS
+     - -194.9 ps
+     - 306
+   * - output setup, func, SS
+     - -53.8 ps (``u_port_yp/scan_out[7]`` to ``scan_out[31]``)
+     - 4
+   * - hold, func, SS / TT / FF
+     - -212.6 / -194.3 / -188.1 ps (``scan_in[7]`` to a local input
+       register's scan input)
+     - 2,063 / 2,520 / 2,773 of 17,040
+   * - hold, capture, SS / TT / FF
+     - -707.0 / -518.0 / -410.4 ps (link inputs, ``xp_rx_flit[2]``)
+     - 2,332 / 2,559 / 2,805 of 17,101
+   * - output hold, func and capture, FF
+     - -4.2 ps (``loc_dep_flit[493]``)
+     - 17 and 20
+   * - routing
+     - 4 of 18 items pass: shorts on M2, M4, M5 (23 and 14 of them at
+       ``u_port_xm``'s inner edge, x = 54 um), end-of-line and spacing
+       faults around (148, 175) um in the local input's band
+     -
+
+This is the route stage's layout before any ECO: the ECO stage, which
+repairs timing on the extracted top and reroutes the leftover violations,
+and the clock stage's hold repair that stopped at its cap both weigh on
+these figures. The hold misses in capture at the link inputs are the
+test-mode timing of the link pins from the clock's ideal edge.

@@ -479,7 +479,7 @@ abstract SRAM models and is an estimate.
    * - `fourteenth pass <fourteenth-pass.rst>`_
      - tonalite_mdu
      - 9011a9b
-     - detailed route, 148 violations after sixteen rounds
+     - final stage from the route stage (117 router violations); sign-off routing and slack only
      - -54.5 (repair's estimate at global route)
      - -8,795.8 (repair's estimate)
      - not judged before routing

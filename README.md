@@ -61,8 +61,11 @@ The main open items are:
   and globally routed (no congested edge; -54.5 ps after repair, repair's own estimate), and its detailed route ended
   its sixteen rounds with 148 violations (809 on the thirteenth pass, 100 on the ninth): 61 at the inner edge of
   `u_port_xm` and 86 in the band of the centre that holds the local input's control logic, where the early rounds'
-  violations crowded on M2 and M3. Spreading those cells at placement has not been tried, and the final stage,
-  the ECO and sign-off had not run on this layout when this commit was made (runs/fourteenth-pass.rst). The RTL changes since the ninth pass
+  violations crowded on M2 and M3. Spreading those cells at placement has not been tried. The final stage was made
+  from the route stage's database without an ECO, and sign-off's routing and slack checks alone ran on it: setup
+  -213.1 ps in func at SS on 1,874 endpoints, hold -212.6 ps in func and -707.0 ps in capture at SS, and 14 of 18
+  routing items failing (runs/fourteenth-pass.rst, runs/signoff/tonalite_mdu-fourteenth-route-stage.txt). The ECO
+  and the rest of sign-off have not run on it. The RTL changes since the ninth pass
   are therefore not laid out at the top: the starvation guard (1639773), the class lookups after table writes
   (7806972), table accesses across a fabric reset (ceb5e61) and the mend of writes cut by a fabric reset (9011a9b).
   Of these only the class lookups reach the partitions, where they are laid out and signed off. The last finished
