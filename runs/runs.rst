@@ -480,9 +480,9 @@ abstract SRAM models and is an estimate.
      - tonalite_mdu
      - 9011a9b
      - final stage from the route stage (117 router violations); sign-off routing and slack only
-     - -54.5 (repair's estimate at global route)
-     - -8,795.8 (repair's estimate)
-     - not judged before routing
+     - -213.1 (sign-off, func at SS)
+     - 1,874 endpoints short
+     - -212.6 func, -707.0 capture (SS)
      - 0 congested edges
      - not routed
      - 45,137 cells after the clock tree

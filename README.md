@@ -18,7 +18,7 @@ the run that made it. Every figure that involves the SRAMs rests on their abstra
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +15.1 ps and `mdu_port_ns` +12.6 ps (sign-off, fourteenth pass, 9011a9b); top of the fourteenth pass (9011a9b) after the clock tree: -71.9 ps (flow's estimate), at global route after repair: -54.5 ps, worst at `scan_out[31]` (repair's own measure; the thirteenth pass had -86.4 ps); routed top of the ninth pass (previous RTL) before its ECO: -187.3 ps on 192 endpoints | sign-off of both partitions, fourteenth pass (runs/signoff/mdu_port_*-fourteenth.txt); runs/fourteenth-pass.rst; runs/top-ninth-pass.rst | met in both partitions; open at the top |
+| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +15.1 ps and `mdu_port_ns` +12.6 ps (sign-off, fourteenth pass, 9011a9b); top of the fourteenth pass (9011a9b) after the clock tree: -71.9 ps (flow's estimate), at global route after repair: -54.5 ps (repair's own measure); routed, before any ECO: -213.1 ps on 1,874 endpoints (sign-off's slack check alone); routed top of the ninth pass (previous RTL) before its ECO: -187.3 ps on 192 endpoints | sign-off of both partitions, fourteenth pass (runs/signoff/mdu_port_*-fourteenth.txt); runs/fourteenth-pass.rst; runs/top-ninth-pass.rst | met in both partitions; open at the top |
 | hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+10.0 ps on `mdu_port_ew` and +10.0 ps on `mdu_port_ns`, fourteenth pass); routed top of the ninth pass (previous RTL): -75.0 ps at FF on 650 endpoints, -79.2 ps at SS (scan hops into the local input's head registers) and -51.7 ps at SS on 1,434 link outputs | sign-off of both partitions, fourteenth pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
 | fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | both partitions met in capture and shift at every corner (fourteenth pass). Link and chain pins are timed in test from the scan clock of the partition or level behind them at every level (1639773); the top has not been signed off on that definition | sign-off of both partitions, fourteenth pass | met in both partitions; open at the top |
 | throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check of both partitions, fourteenth pass | met in RTL simulation |
