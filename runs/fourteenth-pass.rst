@@ -244,9 +244,36 @@ The trial mends every hold miss that repair may touch and saves 1,233
 cells, but costs 12 ns of setup TNS on 225 more endpoints, since a hold
 cell adds far more delay at SS than at FF; the flow's global-route repair
 works on those. It was not taken into the flow, because the route of this
-pass had already started on the flow's clock stage, and whether the global
-route's repair recovers that TNS has not been run. It is the next step for
-the top, before its detailed route.
+pass had already started on the flow's clock stage. The trial went on
+through the clock-pin step (5 congested edges at its first global route,
+against 31) and into the global-route stage (10 congested edges, against
+15), whose setup repair was still in its last round when this record was
+written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route repair, end of round
+     - flow
+     - trial
+   * - start
+     - -213.8 ps, 4,086 endpoints
+     - -350.5 ps, 4,453 endpoints
+   * - round 1 (partition pins late by 70 ps)
+     - -124.5 ps, 3,890 under margin
+     - -125.4 ps, 3,801
+   * - round 2 (early by 70 ps)
+     - -38.1 ps, 1,075
+     - -95.6 ps, 2,272
+   * - round 3 (on time, 40 ps margin)
+     - -54.5 ps, 1,806
+     - not ended
+
+The trial routes with less congestion but leaves setup further behind at
+global route, with the local input's head registers
+(``gen_head[0].gen_present.payload_q``) among the worst endpoints. It is
+the next step for the top, weighed against the setup that the hold cells
+cost there.
 
 Top: where the detailed route's violations lie
 ----------------------------------------------
