@@ -123,7 +123,7 @@ build/%/5_route.odb: build/%/stamps/5_route
 ECO ?= 0
 ECO_PARASITICS ?=
 build/%/stamps/5_2_eco: build/%/5_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_route.tcl flow/eco_figures.tcl flow/extract.tcl flow/partition_edits.tcl $(COMMON_TCL) $(FLOW_SDC) build/$*/5_route.odb $(wildcard $(ECO_PARASITICS)/*.spef),$(TOOL_VERSIONS))
+	$(call stamp,flow/eco.tcl flow/eco_route.tcl flow/route_mend.tcl flow/eco_figures.tcl flow/extract.tcl flow/partition_edits.tcl $(COMMON_TCL) $(FLOW_SDC) build/$*/5_route.odb $(wildcard $(ECO_PARASITICS)/*.spef),$(TOOL_VERSIONS))
 
 build/%/5_2_eco.odb: build/%/stamps/5_2_eco
 	$(if $(ECO_PARASITICS),,$(call run_stage,5_2_eco_extract,SPEF=build/$*/5_2_eco_before.spef $(OPENROAD_RUN) flow/extract.tcl,,build/$*/5_route.odb))
@@ -140,7 +140,7 @@ PATCH ?= 0
 PATCH_PARASITICS ?=
 PATCH_SETUP_MARGIN ?= 5
 build/%/stamps/5_3_patch: build/%/5_2_eco.odb FORCE
-	$(call stamp,flow/patch.tcl flow/eco_figures.tcl $(COMMON_TCL) $(FLOW_SDC) build/$*/5_2_eco.odb $(wildcard $(PATCH_PARASITICS)/*.spef),$(TOOL_VERSIONS)$(if $(filter-out 5,$(PATCH_SETUP_MARGIN)), setup $(PATCH_SETUP_MARGIN)))
+	$(call stamp,flow/patch.tcl flow/route_mend.tcl flow/eco_figures.tcl $(COMMON_TCL) $(FLOW_SDC) build/$*/5_2_eco.odb $(wildcard $(PATCH_PARASITICS)/*.spef),$(TOOL_VERSIONS)$(if $(filter-out 5,$(PATCH_SETUP_MARGIN)), setup $(PATCH_SETUP_MARGIN)))
 
 build/%/5_3_patch.odb: build/%/stamps/5_3_patch
 	$(call run_stage,5_3_patch,PATCH_PARASITICS=$(PATCH_PARASITICS) PATCH_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) $(OPENROAD_RUN) flow/patch.tcl,$(FLOW_SDC))

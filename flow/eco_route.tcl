@@ -1,6 +1,7 @@
 # Detailed route of the ECO's database, fill, and timing on the new wires
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/eco_figures.tcl
+source [file dirname [info script]]/route_mend.tcl
 load_design $out/5_2_eco_placed.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
@@ -47,12 +48,18 @@ foreach net [$block getNets] {
 puts "ECO: wires of $destroyed signal nets destroyed, $kept clock nets keep theirs"
 
 # Detailed route
-set end_iteration [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 64}]
-if {[catch {detailed_route -output_drc $out/reports/5_2_eco_drc.rpt -verbose 1 -droute_end_iter $end_iteration} message]} {
-  puts "FAIL: detailed routing of $level after the ECO stopped: $message"
-  exit 1
+# Violations that the full route leaves are mended for up to five rounds of
+# 20 router iterations each (flow/route_mend.tcl); any left after those stop
+# the stage.
+proc eco_route {end_iteration} {
+  global level out
+  if {[catch {detailed_route -output_drc $out/reports/5_2_eco_drc.rpt -verbose 1 -droute_end_iter $end_iteration} message]} {
+    puts "FAIL: detailed routing of $level after the ECO stopped: $message"
+    exit 1
+  }
 }
-set violations [detailed_route_num_drvs]
+eco_route [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 64}]
+set violations [route_mend 5 {eco_route 20}]
 if {$violations > 0} {
   puts "FAIL: detailed routing of $level after the ECO leaves $violations violations"
   write_db $out/5_2_eco_failed.odb

@@ -9,6 +9,7 @@
 # that changed, over the wires of all the others.
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/eco_figures.tcl
+source [file dirname [info script]]/route_mend.tcl
 load_design $out/5_2_eco.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
@@ -173,38 +174,44 @@ global_connect
 # A new cell can take the access point of a neighbour's pin whose net was not
 # changed, and the router then stops with DRT-1231 on that pin. Its net loses
 # its wires too and the route is run again, up to five times.
-set retries 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/reports/5_3_patch_drc.rpt -verbose 1 -droute_end_iter 20} message]
-  set ::patch_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![regexp {DRT-1231} $message] || [incr retries] > 5} {
-    puts "FAIL: detailed routing of $level after the patch stopped: $message"
-    exit 1
-  }
-  set pins [patch_unreachable_pins]
-  if {![llength $pins]} {
-    puts "FAIL: detailed routing of $level stopped with DRT-1231, and the pin was not found in the log"
-    exit 1
-  }
-  foreach pin $pins {
-    lassign [split $pin /] inst_name mterm
-    set inst [$block findInst $inst_name]
-    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $mterm] getNet]}]
-    if {$net eq "NULL"} {
-      puts "FAIL: DRT-1231 names $pin, which is not a connected pin"
+proc patch_route {} {
+  global block level out
+  set retries 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out/reports/5_3_patch_drc.rpt -verbose 1 -droute_end_iter 20} message]
+    set ::patch_log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {DRT-1231} $message] || [incr retries] > 5} {
+      puts "FAIL: detailed routing of $level after the patch stopped: $message"
       exit 1
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set pins [patch_unreachable_pins]
+    if {![llength $pins]} {
+      puts "FAIL: detailed routing of $level stopped with DRT-1231, and the pin was not found in the log"
+      exit 1
     }
-    puts "patch: $pin had no access point; net [$net getName] is routed again"
+    foreach pin $pins {
+      lassign [split $pin /] inst_name mterm
+      set inst [$block findInst $inst_name]
+      set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $mterm] getNet]}]
+      if {$net eq "NULL"} {
+        puts "FAIL: DRT-1231 names $pin, which is not a connected pin"
+        exit 1
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "patch: $pin had no access point; net [$net getName] is routed again"
+    }
   }
 }
-set violations [detailed_route_num_drvs]
+patch_route
+# Violations that the route leaves are mended for up to five rounds
+# (flow/route_mend.tcl); any left after those stop the stage.
+set violations [route_mend 5 patch_route]
 if {$violations > 0} {
   puts "FAIL: detailed routing of $level after the patch leaves $violations violations"
   write_db $out/5_3_patch_failed.odb

@@ -122,12 +122,12 @@ for `make model` only.
 | `make partitions` | both partitions through placement |
 | `make final-ns`, `make final-ew` | one partition to GDS, with its hand-off views in `build/LEVEL/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC per mode |
 | `make eco-ns`, `make eco-ew` | a repair round on the routed partition, on its own extraction or on sign-off's SPEF from `ECO_PARASITICS=DIR`; `ECO=1` makes the final stage take its database |
-| `make final-ns ECO=1 PATCH=1 PATCH_PARASITICS=DIR` | the patch stage: slew and hold repair on sign-off's SPEF of the ECO's layout (`DIR` is the `parasitics` folder of a `signoff run` on it), a route of the changed nets alone, then the final stage and views again; the same for `final-ew` |
+| `make final-ns ECO=1 PATCH=1 PATCH_PARASITICS=DIR` | the patch stage: slew and hold repair on sign-off's SPEF of the ECO's layout (`DIR` is the `parasitics` folder of a `signoff run` on it), a route of the changed nets alone (violations that the route leaves are mended for up to five rounds by routing the nets at the router's markers again, and any left after those stop the stage), then the final stage and views again; the same for `final-ew` |
 | `make place-top`, `make final-top` | the top through placement or to GDS, on the partitions' views, with the top's hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, an SDC per mode; so far run only on a placed top); `TOP_ECO=1` puts the top's ECO stage (repair on the extracted routed top, then a route of the changed nets) ahead of the final stage (run on the ninth pass, whose ECO route was stopped in its fifth round) |
 | `make scan-shift`, `make shift-ir` | the scan chain flush and the scan-shift IR analysis of every level |
 | `make ir-maps` | maps of both IR cases in `runs/pictures/`, from sign-off's `ir` check and from `make shift-ir` |
 | `make flat-timing` | timing across the hierarchy in every mode at SS and FF, on each level's newest database |
-| `make signoff` | every level to GDS from the committed files (partitions through the ECO, sign-off's extraction and the patch stage; the top through its ECO), `signoff run` at every level and the scripts above on the routed databases |
+| `make signoff` | every level to GDS from the committed files (partitions through the ECO, sign-off's extraction and the patch stage; the top through its ECO), `signoff run` at every level and the scripts above on the routed databases. Each build, run and script is an item with its own result in `build/signoff/results`: a level whose build stops fails its item, its sign-off and every item that needs it, and the other levels go on; the summary lists every item and the command exits non-zero unless all pass |
 
 `make ci` passed all nine items at commit 9011a9b from a fresh clone with an empty HOME, in about 16 minutes with
 `CI_JOBS=2 CI_THREADS=2` beside other runs. Build products go to `build/`, which is never committed. Keep it a link to a folder outside the checkout if the disk
