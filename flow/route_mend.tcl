@@ -3,11 +3,8 @@
 # The router works on the whole block for its rounds and then leaves what it
 # could not settle. Each mend round takes the router's markers from the
 # database, clears the wires of every signal net that a marker names, and of
-# the nets that a marker's instance or port joins, and routes those nets again
-# over the wires of all others. From the second round on, the nets whose
-# guides reach into a marker's box, grown by one micron more each round, lose
-# their wires too, so that the router has room where the named nets alone
-# found none. The clock nets keep their wires unless a marker names them.
+# the nets that a marker's instance or pin joins, and routes those nets
+# again over the wires of all others.
 #
 # route_mend runs the route by evaluating the command that its caller gives,
 # at the global level, and returns the violations that are left. It stops
@@ -47,18 +44,28 @@ proc route_mend_markers {block file} {
   return $markers
 }
 
-# The nets of one marker source, from its name
+# The nets of one marker source, from its name. The report writes names
+# without the escapes that the database keeps before brackets, so a name
+# that is not found as written is looked up again with them.
+proc route_mend_find {block kind name} {
+  set object [$block find$kind $name]
+  if {$object eq "NULL"} {
+    set object [$block find$kind [string map {\[ \\\[ \] \\\]} $name]]
+  }
+  return $object
+}
+
 proc route_mend_nets_of {block source} {
   if {![regexp {^(\w+):(.+)$} $source -> kind name]} {
     return {}
   }
   switch -- $kind {
     net {
-      set net [$block findNet $name]
+      set net [route_mend_find $block Net $name]
       return [expr {$net eq "NULL" ? {} : [list $net]}]
     }
     inst {
-      set inst [$block findInst $name]
+      set inst [route_mend_find $block Inst $name]
       if {$inst eq "NULL"} {
         return {}
       }
@@ -70,7 +77,7 @@ proc route_mend_nets_of {block source} {
     }
     iterm {
       set cut [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+      set inst [route_mend_find $block Inst [string range $name 0 [expr {$cut - 1}]]]
       if {$inst eq "NULL"} {
         return {}
       }
@@ -78,7 +85,7 @@ proc route_mend_nets_of {block source} {
       return [expr {$iterm eq "NULL" ? {} : [list [$iterm getNet]]}]
     }
     bterm {
-      set bterm [$block findBTerm $name]
+      set bterm [route_mend_find $block BTerm $name]
       return [expr {$bterm eq "NULL" ? {} : [list [$bterm getNet]]}]
     }
   }
@@ -91,7 +98,6 @@ proc route_mend_signal {net} {
 
 proc route_mend {rounds route} {
   set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   for {set round 1} {$round <= $rounds} {incr round} {
     set violations [detailed_route_num_drvs]
     if {$violations == 0} {
@@ -120,37 +126,6 @@ proc route_mend {rounds route} {
     if {[llength $unmatched]} {
       puts "route mend $round: marker sources without a net: [lrange [lsort -unique $unmatched] 0 9]"
     }
-    set named [dict size $chosen]
-    set halo [expr {($round - 1) * $dbu}]
-    if {$halo > 0} {
-      set boxes {}
-      foreach marker $markers {
-        lassign [lrange $marker 2 5] x0 y0 x1 y1
-        lappend boxes [list [expr {round($x0 * $dbu) - $halo}] [expr {round($y0 * $dbu) - $halo}] \
-          [expr {round($x1 * $dbu) + $halo}] [expr {round($y1 * $dbu) + $halo}]]
-      }
-      foreach net [$block getNets] {
-        if {[dict exists $chosen [$net getName]] || ![route_mend_signal $net] ||
-            [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
-          continue
-        }
-        foreach guide [$net getGuides] {
-          set g [$guide getBox]
-          set hit 0
-          foreach b $boxes {
-            lassign $b x0 y0 x1 y1
-            if {[$g xMin] <= $x1 && [$g xMax] >= $x0 && [$g yMin] <= $y1 && [$g yMax] >= $y0} {
-              set hit 1
-              break
-            }
-          }
-          if {$hit} {
-            dict set chosen [$net getName] $net
-            break
-          }
-        }
-      }
-    }
     if {![dict size $chosen]} {
       puts "FAIL: the router's $violations violations name no signal net to route again"
       exit 1
@@ -162,9 +137,8 @@ proc route_mend {rounds route} {
         incr cleared
       }
     }
-    puts [format "route mend %d: %d violations at %d markers; %d nets named, %d within %.1f um of a marker; %d nets cleared" \
-      $round $violations [llength $markers] $named [expr {[dict size $chosen] - $named}] \
-      [expr {double($halo) / $dbu}] $cleared]
+    puts [format "route mend %d: %d violations at %d markers; %d nets named, %d of them cleared" \
+      $round $violations [llength $markers] [dict size $chosen] $cleared]
     uplevel #0 $route
   }
   return [detailed_route_num_drvs]

@@ -9,10 +9,13 @@ hardened port partitions (`mdu_port_ew` twice, `mdu_port_ns` twice) in a pinwhee
 
 **The design is not signed off.** The RTL last changed in the top alone: a write whose data the AHB-Lite slave
 samples after `fab_rst_n` falls is no longer carried out (fourteenth pass, runs/fourteenth-pass.rst). Both partitions
-were laid out again from synthesis on this RTL, whose partition modules are those of 7806972, and the top is being laid
-out on their views; it has not been routed or signed off, so the top's figures in the table still come from the ninth
-pass, a layout of the RTL before 1639773, and are marked so. The table gives each target's latest measured figure and
-the run that made it. Every figure that involves the SRAMs rests on their abstract models and is an estimate.
+were laid out again from synthesis on this RTL, whose partition modules are those of 7806972, with the build that
+`make signoff` runs (fifteenth pass, flow of 102b859, runs/fifteenth-pass.rst). The top has not been laid out on it
+to the end: its last routed database (fourteenth pass) has only sign-off's routing and slack checks, and `make
+signoff`'s build of the top (some six hours) has not run at 102b859 or later. The top's figures in the table therefore
+come from the fourteenth pass before any ECO, or from the ninth pass, a layout of the RTL before 1639773, and are
+marked so. The table gives each target's latest measured figure and the run that made it. Every figure that involves
+the SRAMs rests on their abstract models and is an estimate.
 
 ## Targets and measured results
 
