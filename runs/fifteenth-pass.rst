@@ -77,12 +77,38 @@ every marker record was parsed. What it showed:
 
 The mend as committed after this pass, with names looked up again and no
 halo, was started on the same 23 violations with five router iterations a
-round; it had not ended when this record was written, so whether it brings
-them to 0 is not known. The layouts of this pass were made with the first
+round. It cleared the 14 nets that the markers name and was stopped at its
+45-minute limit inside that first round's route, beside the two sign-off
+runs, so whether it brings the violations to 0 is not known. The layouts of this pass were made with the first
 version, which did not run on them.
 
 Sign-off
 --------
 
-``signoff run --record -j 6`` on both partitions ran at the time of this
-record; its results are added below when they end.
+``signoff run --record -j 6`` on both partitions, on the layouts of the
+flow of 102b859:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``mdu_port_ew``
+     - ``mdu_port_ns``
+   * - sign-off
+     - SIGNOFF PASS, 27 checks (runs/signoff/mdu_port_ew-fifteenth.txt)
+     - SIGNOFF PASS, 28 checks (runs/signoff/mdu_port_ns-fifteenth.txt)
+   * - setup at SS, hold
+     - +15.2 ps, +6.9 ps
+     - +12.6 ps, +10.0 ps
+   * - static IR (worst rail)
+     - 0.62%
+     - 0.56%
+   * - placed cells, SLVT share
+     - 30,100, 5.7%
+     - 30,684, 3.8%
+
+``mdu_port_ns`` gave the fourteenth pass's figures again; ``mdu_port_ew``'s
+patch changed 100 nets (83 on the fourteenth pass) and its hold slack is
+3.1 ps less. The mutation check left the same survivors: bit 3 of ``owed``
+and the per-entry write of ``entry_side`` on both levels, and ``go_west`` in
+the X+ continuation on ``mdu_port_ns``.

@@ -23,7 +23,7 @@ partitions in `partition-fifth-pass.rst`_ and `partition-sixth-pass.rst`_, the t
 `top-eighth-pass.rst`_, the ninth pass, with every level rebuilt, in
 `top-ninth-pass.rst`_, and the tenth, with the partitions' clock pins delayed
 after a first global route, in `top-tenth-pass.rst`_, and the eleventh, with
-every level laid out again on the mended RTL, in `eleventh-pass.rst`_, and the twelfth, with both partitions signed off on the table write that waits, in `twelfth-pass.rst`_, and the thirteenth, with table accesses kept across a fabric reset, in `thirteenth-pass.rst`_, and the fourteenth, with writes cut by a fabric reset dropped and every level laid out again, in `fourteenth-pass.rst`_. Slack is at SS with 5% OCV
+every level laid out again on the mended RTL, in `eleventh-pass.rst`_, and the twelfth, with both partitions signed off on the table write that waits, in `twelfth-pass.rst`_, and the thirteenth, with table accesses kept across a fabric reset, in `thirteenth-pass.rst`_, and the fourteenth, with writes cut by a fabric reset dropped and every level laid out again, in `fourteenth-pass.rst`_, and the fifteenth, with the partitions built as ``make signoff`` builds them, in `fifteenth-pass.rst`_. Slack is at SS with 5% OCV
 derates and the setup uncertainty of 26.7 ps; before the clock tree the clocks
 are ideal and the wires estimated, so those figures are not sign-off figures.
 Area is the standard-cell area without taps. Every figure rests on the
@@ -488,6 +488,29 @@ abstract SRAM models and is an estimate.
      - 45,137 cells after the clock tree
      - not counted
 
+   * - `fifteenth pass <fifteenth-pass.rst>`_
+     - mdu_port_ew
+     - 102b859 (RTL 9011a9b)
+     - sign-off (make signoff's build, from synthesis)
+     - +15.2
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 30,100 cells
+     - not counted
+   * - `fifteenth pass <fifteenth-pass.rst>`_
+     - mdu_port_ns
+     - 102b859 (RTL 9011a9b)
+     - sign-off (make signoff's build, from synthesis)
+     - +12.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 30,684 cells
+     - not counted
+
 .. _bench-credit-timing.rst: bench-credit-timing.rst
 .. _top-partition-views.rst: top-partition-views.rst
 .. _top-rail-ties.rst: top-rail-ties.rst
@@ -518,3 +541,4 @@ abstract SRAM models and is an estimate.
 .. _twelfth-pass.rst: twelfth-pass.rst
 .. _thirteenth-pass.rst: thirteenth-pass.rst
 .. _fourteenth-pass.rst: fourteenth-pass.rst
+.. _fifteenth-pass.rst: fifteenth-pass.rst

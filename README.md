@@ -21,20 +21,20 @@ the SRAMs rests on their abstract models and is an estimate.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +15.1 ps and `mdu_port_ns` +12.6 ps (sign-off, fourteenth pass, 9011a9b); top of the fourteenth pass (9011a9b) after the clock tree: -71.9 ps (flow's estimate), at global route after repair: -54.5 ps (repair's own measure); routed, before any ECO: -213.1 ps on 1,874 endpoints (sign-off's slack check alone); routed top of the ninth pass (previous RTL) before its ECO: -187.3 ps on 192 endpoints | sign-off of both partitions, fourteenth pass (runs/signoff/mdu_port_*-fourteenth.txt); runs/fourteenth-pass.rst; runs/top-ninth-pass.rst | met in both partitions; open at the top |
-| hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+10.0 ps on `mdu_port_ew` and +10.0 ps on `mdu_port_ns`, fourteenth pass); routed top of the ninth pass (previous RTL): -75.0 ps at FF on 650 endpoints, -79.2 ps at SS (scan hops into the local input's head registers) and -51.7 ps at SS on 1,434 link outputs | sign-off of both partitions, fourteenth pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
-| fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | both partitions met in capture and shift at every corner (fourteenth pass). Link and chain pins are timed in test from the scan clock of the partition or level behind them at every level (1639773); the top has not been signed off on that definition | sign-off of both partitions, fourteenth pass | met in both partitions; open at the top |
-| throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check of both partitions, fourteenth pass | met in RTL simulation |
-| head latency | at most 10 cycles | 6 cycles at STAGE_DEPTH 1 (8 at 3) | sign-off bench check, fourteenth pass; `make -f tb/bench.mk bench` at STAGE_DEPTH 3 | met in RTL simulation |
-| cells per level | at most 38,000 | `mdu_port_ew` 30,105 and `mdu_port_ns` 30,684 routed (fourteenth pass); top 44,818 routed (ninth pass, previous RTL, with 4,502 hold buffers from the clock stage) | runs/fourteenth-pass.rst, runs/top-ninth-pass.rst | met in the partitions; over the ceiling at the top |
+| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +15.2 ps and `mdu_port_ns` +12.6 ps (sign-off, fifteenth pass: RTL 9011a9b, flow 102b859); top of the fourteenth pass (9011a9b) after the clock tree: -71.9 ps (flow's estimate), at global route after repair: -54.5 ps (repair's own measure); routed, before any ECO: -213.1 ps on 1,874 endpoints (sign-off's slack check alone); routed top of the ninth pass (previous RTL) before its ECO: -187.3 ps on 192 endpoints | sign-off of both partitions, fifteenth pass (runs/signoff/mdu_port_*-fifteenth.txt); runs/fourteenth-pass.rst; runs/top-ninth-pass.rst | met in both partitions; open at the top |
+| hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+6.9 ps on `mdu_port_ew` and +10.0 ps on `mdu_port_ns`, fifteenth pass); routed top of the ninth pass (previous RTL): -75.0 ps at FF on 650 endpoints, -79.2 ps at SS (scan hops into the local input's head registers) and -51.7 ps at SS on 1,434 link outputs | sign-off of both partitions, fifteenth pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
+| fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | both partitions met in capture and shift at every corner (fifteenth pass). Link and chain pins are timed in test from the scan clock of the partition or level behind them at every level (1639773); the top has not been signed off on that definition | sign-off of both partitions, fourteenth pass | met in both partitions; open at the top |
+| throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check of both partitions, fifteenth pass | met in RTL simulation |
+| head latency | at most 10 cycles | 6 cycles at STAGE_DEPTH 1 (8 at 3) | sign-off bench check, fifteenth pass; `make -f tb/bench.mk bench` at STAGE_DEPTH 3 | met in RTL simulation |
+| cells per level | at most 38,000 | `mdu_port_ew` 30,100 and `mdu_port_ns` 30,684 routed (fifteenth pass); top 44,818 routed (ninth pass, previous RTL, with 4,502 hold buffers from the clock stage) | runs/fourteenth-pass.rst, runs/top-ninth-pass.rst | met in the partitions; over the ceiling at the top |
 | whole design | about 95,000 instances | about 168,900 standard cells (both partitions of the eleventh pass twice each and the ninth pass's top of 44,818; taps, decaps and fill aside); 119,100 at synthesis | runs/eleventh-pass.rst, runs/top-ninth-pass.rst, runs/first-synthesis.rst | open: well above the plan |
 | scan | 8 chains a level, at most 900 flops | 8 chains of at most 564 flops in each partition and of at most 693 at the top (eleventh pass, from the stitch); `make scan-shift` flushed all 40 chains on the ninth pass's final netlists and has not run on the eleventh | scan stitch, eleventh pass; `make scan-shift`, ninth pass (runs/top-ninth-pass.rst) | met at the stitch; flush not rerun |
-| Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 5.8% and `mdu_port_ns` 3.8% routed (fourteenth pass); top 4.4% routed (ninth pass) | runs/fourteenth-pass.rst, runs/top-ninth-pass.rst | met |
+| Vt mix | SLVT at most 25% of cells | `mdu_port_ew` 5.7% and `mdu_port_ns` 3.8% routed (fifteenth pass); top 4.4% routed (ninth pass) | runs/fourteenth-pass.rst, runs/top-ninth-pass.rst | met |
 | partition utilization | 56% at floorplan | 56.4% (176.31 x 52.38 um, both levels) | `scripts/check_targets.tcl` | met |
 | top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; the routed top of the ninth pass leaves 100 router violations, 70 of them at the partitions' inner edges |
-| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ew` 0.59% VDD and 0.62% VSS, `mdu_port_ns` 0.56% on both (sign-off, fourteenth pass); routed top of the ninth pass 2.35% on VDD and 2.12% on VSS at the wclk driver of input SRAM slice 5 | sign-off of both partitions, fourteenth pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
+| static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ew` 0.62% and `mdu_port_ns` 0.56% on the worst rail (sign-off, fifteenth pass); routed top of the ninth pass 2.35% on VDD and 2.12% on VSS at the wclk driver of input SRAM slice 5 | sign-off of both partitions, fifteenth pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
 | static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.398% VDD, 0.344% VSS, `mdu_port_ns` 0.505%, 0.483%, top 1.570%, 1.432%, all routed, on the top's shift activity (ninth pass, previous RTL; not run on the eleventh) | `make shift-ir`, ninth pass (97740ad, runs/top-ninth-pass.rst) | met on the ninth pass; not rerun |
-| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ns`: SIGNOFF PASS (28 checks); `mdu_port_ew`: SIGNOFF PASS (27 checks) (fourteenth pass, 9011a9b, recorded). Top: not signed off on the RTL of the fourteenth pass; its last sign-off (ninth pass, previous RTL) was SIGNOFF OPEN with 22 checks passed | runs/signoff/mdu_port_ns-fourteenth.txt, runs/signoff/mdu_port_ew-fourteenth.txt, runs/signoff/tonalite_mdu-ninth.txt, runs/signoff.csv | both partitions signed off; the top open |
+| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ns`: SIGNOFF PASS (28 checks); `mdu_port_ew`: SIGNOFF PASS (27 checks) (fifteenth pass, RTL 9011a9b, flow 102b859, recorded). Top: not signed off on the RTL of the fourteenth pass; its last sign-off (ninth pass, previous RTL) was SIGNOFF OPEN with 22 checks passed | runs/signoff/mdu_port_ns-fifteenth.txt, runs/signoff/mdu_port_ew-fifteenth.txt, runs/signoff/tonalite_mdu-ninth.txt, runs/signoff.csv | both partitions signed off; the top open |
 
 Function is checked by the twelve runs of the top-level testbench, which pass at STAGE_DEPTH 1 and 3
 (`make -f tb/bench.mk bench`, and sign-off's bench check on both partitions of the twelfth pass). `starvation` fails
@@ -49,7 +49,7 @@ pin has fallen, and each register must read back its old value or the written on
 mend (some 6 to 8 of 32 early falls in each case, and every late fall with no `clk` edge before the slave samples the
 data) and passes at STAGE_DEPTH 1 and 3. The `clk` side's two-cycle look at the request alone also passes every case,
 so no case shows that its longer fabric reset is needed at the rated clocks. `signoff run`'s coverage
-and mutation checks pass on both partitions (fourteenth pass, 9011a9b, runs/signoff/mdu_port_*-fourteenth.txt), with
+and mutation checks pass on both partitions (fifteenth pass, RTL 9011a9b, runs/signoff/mdu_port_*-fifteenth.txt), with
 the stale-class guard mutants killed by `table_write`'s route-copy cases on `xm` and `ym`. The survivors are listed as
 misses: bit 3 of `owed` in the credit return, and the per-entry write of `entry_side`, which no flit reaches after a
 reset, on both partitions; `go_west` in the X+ continuation of the route function on `mdu_port_ns`, where it cannot be
@@ -59,6 +59,12 @@ with a message from the bench rather than pass silently.
 
 The main open items are:
 
+- `make signoff` has not been run to its end from a clean checkout at 102b859 or later. Its partition builds were
+  run with its commands (fifteenth pass, runs/fifteenth-pass.rst); the top's build, some six hours, was not. On two
+  other machines the earlier flow stopped in the patch stage of `mdu_port_ns` with 104 router violations; here the
+  same stage left none, so the mend that the ECO and patch stages now run on leftover violations has not run on a real
+  leftover. A scratch run of it on 23 violations was stopped at its time limit inside its first round, so it is not known to bring a leftover to 0. A build that stops is now a
+  failed item of `make signoff`, and the other levels are still signed off.
 - The top has not been laid out on the final RTL. On the RTL of 9011a9b and the partitions' views of the fourteenth
   pass it was synthesized, placed, clocked (-71.9 ps, 45,137 cells, hold repair stopped at its cap of 4,487 buffers)
   and globally routed (no congested edge; -54.5 ps after repair, repair's own estimate), and its detailed route ended
