@@ -170,9 +170,13 @@ run on the present RTL and layouts.
        access and its wait are cleared only when both resets are asserted,
        and the wait answers its access only if the request stayed raised.
        The ``clk`` side leaves the fabric reset only after the slave's own
-       reset has ended, and carries out a request only once it has seen it
-       for two cycles, so a write whose data the slave sampled after the
-       pin fell is never carried out.
+       reset has ended, and carries out a write only once it has seen its
+       request for two cycles, so a write whose data the slave sampled
+       after the pin fell is never carried out. A ``CLASS`` read goes on
+       the first look, so that one pipelined after another access stays
+       within 8 wait states. ``CTRL``, ``NODE`` and the table access clear
+       with the pin's own fabric reset, which has ended before a router
+       reset that begins after ``fab_rst_n`` rises takes effect.
      - ``+test=fabric_reset`` and ``+test=router_reset``, each reset alone in
        the middle of an AHB transfer and an access in the first cycle after
        it. ``fabric_reset`` ends with a local input streaming five classes
@@ -192,7 +196,17 @@ run on the present RTL and layouts.
        falls in each case, and every late fall with no ``clk`` edge before
        edge A); with the ``clk`` side's two-cycle look alone they pass, so
        no case shows that the longer reset of the ``clk`` side is needed
-       at the rated clocks.
+       at the rated clocks. ``+test=table_write`` ends with
+       ``pipelined_access``: 20 groups of three ``CLASS`` reads, each
+       address phase on the edge that ends the previous data phase, and
+       writes and random mixes after ``CLASS`` accesses, each answer within
+       5 to 8 wait states (20 to 24 for a ``CLASS`` write). It fails on the
+       design before the first-look read (9 wait states). ``+test=router_reset``
+       ends with ``reset_order``: 48 fabric resets of 2 and 3 cycles, each
+       followed 1 to 8 ``clk`` cycles after its rise by a router reset, and
+       ``CTRL`` and ``NODE`` read back. It fails on the design that cleared
+       them with the longer fabric reset (rounds with ``rst_n`` falling
+       0.89 to 1.95 ns after the rise).
    * - R11
      - minor
      - In capture both top domains run on ``scan_clk_top`` through separate

@@ -106,7 +106,8 @@ resets itself, so ``rst_n`` and ``fab_rst_n`` can be driven from any source.
 ``CTRL`` and ``NODE`` return to zero when both resets are asserted at once.
 At power-up both must be held together for at least 3 ``fab_clk`` cycles to
 make sure of it, and a shorter overlap, such as a short fabric reset inside a
-router reset, may clear them too.
+router reset, may clear them too. A router reset that begins after
+``fab_rst_n`` has risen keeps them.
 
 The chip's test controller drives the five scan clocks at 200 MHz with rising
 edges 1 ns apart, in the same phases in capture as in shift.

@@ -931,11 +931,12 @@ flit names it.
 ``ID`` is answered in the fabric domain without wait states. Every other
 register lives in the ``clk`` domain and is reached through a handshake across
 the clock domains. At the rated clocks those accesses take 5 to 8 wait states,
-and a write to ``CLASS[c]`` 20 to 24.
-The number depends on the phase of the two clocks, and an access also waits
-until the handshake of the previous one has ended, so a testbench must not
-rely on an exact count. An ERROR response takes two cycles, as AHB-Lite
-requires, and a write answered with ERROR has no effect.
+and a write to ``CLASS[c]`` 20 to 24. An access also waits until the
+handshake of the previous one has ended, and the ranges include that wait, so
+they hold when the address phase is sampled on the edge that ends the
+previous data phase. The number depends on the phase of the two clocks, so a
+testbench must not rely on an exact count. An ERROR response takes two cycles,
+as AHB-Lite requires, and a write answered with ERROR has no effect.
 
 Resets
 ------
@@ -960,7 +961,10 @@ top. Either can be applied alone.
 
 ``CTRL`` and ``NODE`` return to zero when both resets are asserted at once.
 Both held together for at least 3 ``fab_clk`` cycles, as at power-up, make
-sure of it, and a shorter overlap may clear them too. A fabric reset
+sure of it, and a shorter overlap may clear them too. A router reset that
+begins after ``fab_rst_n`` has risen keeps them, however soon it follows. In
+the other order, a fabric reset that begins less than 3 ``clk`` cycles after
+``rst_n`` has risen may still clear them. A fabric reset
 must last at least 2 ``fab_clk`` cycles with ``clk`` running, so that the
 ``clk`` side of the crossing is reset too.
 

@@ -217,11 +217,14 @@ reset passes a synchronizer in the ``fab_clk`` domain for the AHB slave and a
 second one into ``clk`` for the crossing's ``clk`` side. That side leaves the
 fabric reset only once the slave's own reset, passed into ``clk`` by a third
 synchronizer, has ended as well, so a request that the slave raised after the
-pin fell has dropped by then. It carries out a request only after seeing it
-for two cycles, by which time a fall of the pin before the slave sampled the
-write data has reset it. The crossing's
-address and data registers take no fabric reset, and ``CTRL`` and ``NODE``
-reset only while both resets are asserted. What each reset does at the ports
+pin fell has dropped by then. It carries out a write only after seeing its
+request for two cycles, by which time a fall of the pin before the slave
+sampled the write data has reset it. A ``CLASS`` read goes on the first look,
+which keeps it within 8 wait states when it follows another access. The
+crossing's address and data registers take no fabric reset. ``CTRL`` and
+``NODE`` reset only while the router reset and the pin's own fabric reset,
+synchronized into ``clk``, are both asserted, so a router reset that begins
+after ``fab_rst_n`` has risen keeps them. What each reset does at the ports
 is in the interface specification.
 
 Floorplan

@@ -4,12 +4,13 @@
 // falls, and this handshake is reset only by the fabric reset, which lasts here until the fabric side's own reset has
 // ended and its request has fallen (see mdu_reset). An access has effect only when all three router reset
 // stages show no reset, so a table write launched here lands in every table before any level enters reset. CTRL and
-// NODE are cleared only while both resets are asserted.
+// NODE are cleared only while the router reset and the pin's own fabric reset (fab_pin_n) are both asserted.
 //
 // A class table access, once executed, is carried out whole: its table strobes and the wait that spaces table accesses
-// are cleared only while both resets are asserted, so a fabric reset neither cuts them nor lets the next access reach a
-// table while a write still waits there. The wait answers the access only if its request stayed raised throughout; a
-// request that a fabric reset withdrew is not answered, and the next request is carried out when the wait ends.
+// are cleared only while both of those resets are asserted, so a fabric reset neither cuts them nor lets the next
+// access reach a table while a write still waits there. The wait answers the access only if its request stayed raised
+// throughout; a request that a fabric reset withdrew is not answered, and the next request is carried out when the
+// wait ends.
 module mdu_cfg
   import mdu_pkg::*;
 (
@@ -18,6 +19,7 @@ module mdu_cfg
   input  logic                   router_dist_n,
   input  logic                   router_n,
   input  logic                   fab_n,
+  input  logic                   fab_pin_n,
 
   input  logic                   cross_req,
   input  logic [9:0]             cross_addr,
@@ -61,8 +63,10 @@ module mdu_cfg
     .data_out (req_seen)
   );
 
-  // A request is carried out only once it has been seen for two cycles. The fabric reset's synchronizer on clk then
-  // always reaches this end first when the pin fell before the slave took the write data, so such a write is dropped.
+  // A write is carried out only once its request has been seen for two cycles. The fabric reset's synchronizer on clk
+  // then always reaches this end first when the pin fell before the slave took the write data, so such a write is
+  // dropped. A CLASS read takes no data from the fabric side and goes on the first look, which makes up for the
+  // cycles it spends at the top's table. Other reads keep the second look, so they take the wait states of a write.
   always_ff @(posedge clk) begin
     if (!fab_n) begin
       req_held <= 1'b0;
@@ -91,7 +95,7 @@ module mdu_cfg
 
   assign word = cross_addr;
   assign router_ready = router_sync_n && router_dist_n && router_n;
-  assign execute = req_seen && req_held && !cross_ack && !table_wait;
+  assign execute = req_seen && (req_held || (is_class && !cross_write)) && !cross_ack && !table_wait;
 
   always_comb begin
     is_ctrl = word == 10'd1;
@@ -152,9 +156,12 @@ module mdu_cfg
     end
   end
 
-  // CTRL and NODE
+  // CTRL and NODE clear with the pin's own fabric reset, which rises on the second or third clk edge after fab_rst_n
+  // does. A router reset takes effect on edge A + 4, with A the first edge that samples rst_n low, so one that begins
+  // after fab_rst_n has risen never meets it. The handshake's fabric reset ends one to two fab_clk cycles later and
+  // could meet it.
   always_ff @(posedge clk) begin
-    if (!router_n && !fab_n) begin
+    if (!router_n && !fab_pin_n) begin
       cfg_enable <= 1'b0;
       cfg_node_x <= '0;
       cfg_node_y <= '0;
@@ -201,7 +208,7 @@ module mdu_cfg
   assign table_done = table_wait_time == (table_read ? TABLE_READ_WAIT : TABLE_WRITE_WAIT);
 
   always_ff @(posedge clk) begin
-    if (!router_n && !fab_n) begin
+    if (!router_n && !fab_pin_n) begin
       cfg_table_we <= 1'b0;
       cfg_table_re <= 1'b0;
       table_wait <= 1'b0;

@@ -8,7 +8,8 @@
 // clk, and leaves it only once the fabric side's own reset (fab_n), synchronized to clk, has ended too. The fabric
 // side drops its request when its reset takes effect, so the router end never leaves reset while a request that the
 // fabric side raised after the pin fell is still raised, and never carries out an access with data that the slave
-// took after the pin fell.
+// took after the pin fell. The pin's own synchronized reset (fab_pin_n) goes to the configuration registers as well,
+// which clear only while it and the router reset are both asserted.
 module mdu_reset (
   input  logic clk,
   input  logic fab_clk,
@@ -19,6 +20,7 @@ module mdu_reset (
   output logic router_dist_n,
   output logic router_n,
   output logic fab_n,
+  output logic fab_pin_n,
   output logic fab_clk_n
 );
 
@@ -47,7 +49,6 @@ module mdu_reset (
     .data_out (fab_n)
   );
 
-  logic fab_pin_n;
   logic fab_side_n;
 
   mdu_sync #(

@@ -116,6 +116,7 @@ module tonalite_mdu
   logic router_dist_n;
   logic router_n;
   logic fab_n;
+  logic fab_pin_n;
   logic fab_clk_n;
 
   mdu_reset u_reset (
@@ -127,6 +128,7 @@ module tonalite_mdu
     .router_dist_n (router_dist_n),
     .router_n      (router_n),
     .fab_n         (fab_n),
+    .fab_pin_n     (fab_pin_n),
     .fab_clk_n     (fab_clk_n)
   );
 
@@ -181,6 +183,7 @@ module tonalite_mdu
     .router_dist_n   (router_dist_n),
     .router_n        (router_n),
     .fab_n           (fab_clk_n),
+    .fab_pin_n       (fab_pin_n),
     .cross_req       (cross_req),
     .cross_addr      (cross_addr),
     .cross_write     (cross_write),

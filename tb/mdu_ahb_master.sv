@@ -41,6 +41,7 @@ module mdu_ahb_master (
   bit          timed_out;
   bit          aborted;
   int          pipelined_taken;
+  int          answered_waits;
   longint      fab_cycle;
   longint      address_cycle;
 
@@ -92,6 +93,7 @@ module mdu_ahb_master (
     timed_out = 1'b0;
     aborted = 1'b0;
     pipelined_taken = 0;
+    answered_waits = 0;
     fab_cycle = 0;
     address_cycle = 0;
     data_start_cycle = -1;
@@ -172,6 +174,7 @@ module mdu_ahb_master (
         end else if (hreadyout) begin
           read_data = hrdata;
           error = hresp;
+          answered_waits = waits;
           data_end_cycle = cycle;
           if (hresp && !error_first)
             report_error($sformatf("AHB 0x%03h: ERROR response without its first cycle", request_address));

@@ -3407,6 +3407,348 @@ module tonalite_mdu_tb;
     end
   endtask
 
+  // pipelined accesses after CLASS accesses
+  localparam int PIPELINE_GROUPS = 20;
+  localparam int PIPELINE_WRITE_CHAINS = 24;
+  localparam int PIPELINE_MIXES = 40;
+  localparam int ACCESS_WAITS_MIN = 5;
+  localparam int ACCESS_WAITS_MAX = 8;
+  localparam int CLASS_WRITE_WAITS_MIN = 20;
+  localparam int CLASS_WRITE_WAITS_MAX = 24;
+
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } access_t;
+
+  typedef struct {
+    int min;
+    int max;
+    int count;
+  } wait_range_t;
+
+  localparam wait_range_t NO_WAITS = '{min: 0, max: 0, count: 0};
+
+  function automatic wait_range_t wait_range_add(input wait_range_t range, input int waits);
+    wait_range_t added;
+    added = range;
+    if (range.count == 0 || waits < range.min) added.min = waits;
+    if (range.count == 0 || waits > range.max) added.max = waits;
+    added.count = range.count + 1;
+    return added;
+  endfunction
+
+  function automatic string wait_range_text(input wait_range_t range);
+    if (range.count == 0) return "none";
+    return $sformatf("%0d to %0d over %0d", range.min, range.max, range.count);
+  endfunction
+
+  function automatic bit is_class_write(input access_t access);
+    return access.write && access.address >= REG_CLASS;
+  endfunction
+
+  // Each address phase after the first is sampled on the edge that ends the data phase before it.
+  task automatic ahb_chain(input access_t chain [$], ref logic [31:0] read_data [$], ref int waits [$],
+                           ref bit error [$]);
+    int ticket;
+    int taken;
+    read_data.delete();
+    waits.delete();
+    error.delete();
+    taken = u_ahb.pipelined_taken;
+    ticket = ahb_post(chain[0].write, chain[0].address, chain[0].data, 0);
+    wait (!u_ahb.request_pending);
+    repeat (2) @(posedge fab_clk);
+    foreach (chain[k]) begin
+      if (k + 1 < chain.size()) begin
+        u_ahb.request_write = chain[k + 1].write;
+        u_ahb.request_address = chain[k + 1].address;
+        u_ahb.request_data = chain[k + 1].data;
+        u_ahb.request_pipelined = 1'b1;
+        u_ahb.request_pending = 1'b1;
+      end
+      wait (u_ahb.completed == ticket + k);
+      read_data.push_back(u_ahb.read_data);
+      waits.push_back(u_ahb.answered_waits);
+      error.push_back(u_ahb.error || u_ahb.timed_out || u_ahb.aborted);
+    end
+    if (u_ahb.pipelined_taken != taken + chain.size() - 1)
+      report_error($sformatf("bench: %0d of %0d address phases overlapped the data phase before them",
+                             u_ahb.pipelined_taken - taken, chain.size() - 1));
+  endtask
+
+  // register value with no traffic since the last router reset
+  function automatic logic [31:0] quiet_register(input logic [11:0] address);
+    if (address >= REG_CLASS) return {4'h0, board.class_entry(int'(address[7:2]))};
+    case (address)
+      REG_CTRL: return 32'h1;
+      REG_NODE: return {19'h0, node_y, 3'h0, node_x};
+      REG_LINK: return 32'h1F;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // A write of NODE or CTRL writes the value that the register holds, and a write of CLASS a new entry.
+  function automatic access_t make_access(input bit write, input logic [11:0] address);
+    access_t access;
+    access.write = write;
+    access.address = address;
+    access.data = 32'h0;
+    if (write) access.data = address >= REG_CLASS ? {4'h0, source.random_valid_class()} : quiet_register(address);
+    return access;
+  endfunction
+
+  // Carry out a chain and check every answer and its wait states.
+  task automatic pipelined_chain(input access_t chain [$], input string where, ref int waits [$]);
+    logic [31:0] read_data [$];
+    bit          error [$];
+    logic [31:0] expected [$];
+    int          low;
+    int          high;
+    string       text;
+    text = "";
+    waits.delete();
+    foreach (chain[k]) begin
+      if (chain[k].write) text = {text, $sformatf(" write 0x%03h", chain[k].address)};
+      else text = {text, $sformatf(" read 0x%03h", chain[k].address)};
+      expected.push_back(chain[k].write ? 32'h0 : quiet_register(chain[k].address));
+      if (is_class_write(chain[k]))
+        board.class_write_start(int'(chain[k].address[7:2]), chain[k].data[27:0]);
+    end
+    ahb_chain(chain, read_data, waits, error);
+    foreach (chain[k]) begin
+      if (is_class_write(chain[k])) board.class_write_end(int'(chain[k].address[7:2]), !error[k]);
+      low = is_class_write(chain[k]) ? CLASS_WRITE_WAITS_MIN : ACCESS_WAITS_MIN;
+      high = is_class_write(chain[k]) ? CLASS_WRITE_WAITS_MAX : ACCESS_WAITS_MAX;
+      if (error[k])
+        report_error($sformatf("%s: access %0d of%s answered ERROR", where, k + 1, text));
+      else if (!chain[k].write && read_data[k] !== expected[k])
+        report_error($sformatf("%s: access %0d of%s read 0x%08h, expected 0x%08h", where, k + 1, text, read_data[k],
+                               expected[k]));
+      if (waits[k] < low || waits[k] > high)
+        report_error($sformatf("%s: access %0d of%s took %0d wait states, expected %0d to %0d", where, k + 1, text,
+                               waits[k], low, high));
+    end
+  endtask
+
+  // At node (10,10) with every link up and no traffic, groups of three accesses follow each other on the bus, each
+  // address phase sampled on the edge that ends the data phase before it. Groups are 10 to 40 clk cycles apart, so
+  // they meet the two clocks at different phases.
+  task automatic run_pipelined_access();
+    access_t     chain [$];
+    int          waits [$];
+    wait_range_t position [3];
+    wait_range_t reads;
+    wait_range_t writes;
+    wait_range_t class_writes;
+    logic [11:0] readable [$];
+    logic [11:0] address;
+    bit          write;
+    bring_up(5'd10, 5'd10);
+    for (int c = 0; c < 64; c++) write_class(c, source.random_valid_class());
+    enable_router("pipelined_access");
+    foreach (position[k]) position[k] = NO_WAITS;
+    reads = NO_WAITS;
+    writes = NO_WAITS;
+    class_writes = NO_WAITS;
+
+    // reads of CLASS[0], CLASS[1] and CLASS[2]
+    for (int g = 0; g < PIPELINE_GROUPS; g++) begin
+      wait_cycles(longint'(10 + $urandom() % 31));
+      chain.delete();
+      for (int k = 0; k < 3; k++) chain.push_back(make_access(1'b0, REG_CLASS + 12'(4 * k)));
+      pipelined_chain(chain, $sformatf("pipelined_access, CLASS reads, group %0d", g), waits);
+      foreach (waits[k]) position[k] = wait_range_add(position[k], waits[k]);
+    end
+    $display("pipelined_access: wait states of back-to-back reads, CLASS[0] %s, CLASS[1] %s, CLASS[2] %s",
+             wait_range_text(position[0]), wait_range_text(position[1]), wait_range_text(position[2]));
+
+    // writes after a CLASS read or write
+    for (int g = 0; g < PIPELINE_WRITE_CHAINS; g++) begin
+      int first;
+      int second;
+      wait_cycles(longint'(10 + $urandom() % 31));
+      first = 3 + $urandom() % 61;
+      do second = 3 + $urandom() % 61; while (second == first);
+      chain.delete();
+      case (g % 4)
+        0: begin
+          chain.push_back(make_access(1'b0, REG_CLASS + 12'(4 * first)));
+          chain.push_back(make_access(1'b1, REG_NODE));
+          chain.push_back(make_access(1'b1, REG_CTRL));
+        end
+        1: begin
+          chain.push_back(make_access(1'b0, REG_CLASS + 12'(4 * first)));
+          chain.push_back(make_access(1'b1, REG_CLASS + 12'(4 * second)));
+          chain.push_back(make_access(1'b1, REG_NODE));
+        end
+        2: begin
+          chain.push_back(make_access(1'b1, REG_CLASS + 12'(4 * first)));
+          chain.push_back(make_access(1'b1, REG_CTRL));
+          chain.push_back(make_access(1'b1, REG_CLASS + 12'(4 * second)));
+        end
+        default: begin
+          chain.push_back(make_access(1'b1, REG_CLASS + 12'(4 * first)));
+          chain.push_back(make_access(1'b0, REG_CLASS + 12'(4 * second)));
+          chain.push_back(make_access(1'b1, REG_NODE));
+        end
+      endcase
+      pipelined_chain(chain, $sformatf("pipelined_access, writes, chain %0d", g), waits);
+      for (int k = 1; k < 3; k++) begin
+        if (is_class_write(chain[k])) class_writes = wait_range_add(class_writes, waits[k]);
+        else if (chain[k].write) writes = wait_range_add(writes, waits[k]);
+      end
+    end
+    $display("pipelined_access: wait states of writes after a CLASS access, NODE and CTRL %s, CLASS %s",
+             wait_range_text(writes), wait_range_text(class_writes));
+
+    // random mixes of every register behind the crossing
+    readable = '{REG_CTRL, REG_NODE, REG_LINK};
+    for (int i = 0; i < 5; i++) begin
+      readable.push_back(REG_RETIRED + 12'(4 * i));
+      readable.push_back(REG_DROPPED + 12'(4 * i));
+    end
+    writes = NO_WAITS;
+    class_writes = NO_WAITS;
+    for (int g = 0; g < PIPELINE_MIXES; g++) begin
+      int written [$];
+      wait_cycles(longint'(10 + $urandom() % 31));
+      chain.delete();
+      for (int k = 0; k < 3; k++) begin
+        write = $urandom() % 3 == 0;
+        if ($urandom() % 3 != 0) begin
+          int c;
+          do c = $urandom() % 64; while (write && c inside {written});
+          if (write) written.push_back(c);
+          address = REG_CLASS + 12'(4 * c);
+        end else if (write) begin
+          address = $urandom() % 2 == 0 ? REG_CTRL : REG_NODE;
+        end else begin
+          address = readable[$urandom() % readable.size()];
+        end
+        chain.push_back(make_access(write, address));
+      end
+      pipelined_chain(chain, $sformatf("pipelined_access, mix %0d", g), waits);
+      foreach (waits[k]) begin
+        if (is_class_write(chain[k])) class_writes = wait_range_add(class_writes, waits[k]);
+        else if (chain[k].write) writes = wait_range_add(writes, waits[k]);
+        else reads = wait_range_add(reads, waits[k]);
+      end
+    end
+    $display("pipelined_access: wait states in random mixes, reads %s, NODE and CTRL writes %s, CLASS writes %s",
+             wait_range_text(reads), wait_range_text(writes), wait_range_text(class_writes));
+  endtask
+
+  // router reset after a short fabric reset
+  localparam int ORDER_ROUNDS = 48;
+  localparam int ORDER_FIRST_CYCLE_ROUNDS = 16;
+  localparam int ORDER_LATER_ROUNDS = ORDER_ROUNDS - ORDER_FIRST_CYCLE_ROUNDS;
+  localparam int ORDER_ROUTER_CYCLES = 40;
+  localparam int ORDER_READ_CYCLES = 60;
+  localparam real ORDER_PIN_NS = 0.025;
+
+  // fab_rst_n falls 25 ps after a fab_clk edge, is sampled low on reset_cycles edges and rises 25 ps after the last of
+  // them, at a lag to the next clk edge in the given quarter of the clk period. rst_n falls delay_cycles clk periods
+  // after that rise and stays low for ORDER_ROUTER_CYCLES. The resets are never low together at the pins, so CTRL
+  // and NODE must keep their values.
+  task automatic reset_order_round(input int reset_cycles, input real delay_cycles, input int quarter,
+                                   output bit kept, output realtime delay);
+    string       name;
+    logic [31:0] ctrl;
+    logic [31:0] node;
+    bit          error;
+    int          tries;
+    longint      last_low_edge;
+    longint      assert_cycle;
+    realtime     lag;
+    realtime     rise_time;
+    realtime     wait_ns;
+
+    // fab_clk edge whose rise lies in the quarter
+    @(negedge fab_clk);
+    tries = 0;
+    do begin
+      if (tries > 0) @(negedge fab_clk);
+      last_low_edge = u_ahb.fab_cycle + longint'(reset_cycles);
+      lag = clk_lag(last_low_edge) - ORDER_PIN_NS;
+      if (lag < 0.0) lag += clk_period_seen;
+      tries++;
+    end while (tries < 8 && $rtoi(4.0 * lag / clk_period_seen) != quarter);
+
+    // fabric reset
+    @(posedge fab_clk);
+    #(ORDER_PIN_NS);
+    fab_rst_n = 1'b0;
+    repeat (reset_cycles) @(posedge fab_clk);
+    #(ORDER_PIN_NS);
+    fab_rst_n = 1'b1;
+    rise_time = $realtime;
+
+    // router reset, kept 5 ps or more away from every clk edge
+    delay = delay_cycles * clk_period_seen;
+    wait_ns = clk_wait(rise_time + delay);
+    if (wait_ns < 0.005 || wait_ns > clk_period_seen - 0.005) delay += 0.01;
+    #(delay);
+    rst_n = 1'b0;
+    assert_cycle = cycle;
+    board.purge_cycle = assert_cycle + longint'(READY_FALL_EDGES + 2);
+    ready_low_from = assert_cycle + longint'(READY_FALL_EDGES + 1);
+    repeat (ORDER_ROUTER_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    ready_rise_cycle = release_cycle + longint'(READY_RISE_EDGES + 1);
+    first_credit_cycle = release_cycle + longint'(FIRST_CREDIT_EDGES + 1);
+    rise_probe = 1'b0;
+
+    // both registers read back
+    wait_cycles(longint'(ORDER_READ_CYCLES));
+    ahb_read(REG_CTRL, 1'b0, ctrl, error);
+    ahb_read(REG_NODE, 1'b0, node, error);
+    name = $sformatf("reset_order, %0d-cycle fabric reset rising %.3f ns before a clk edge, rst_n falling %.3f ns %s",
+                     reset_cycles, lag, delay, "after it");
+    kept = ctrl === 32'h1 && node === {19'h0, node_y, 3'h0, node_x};
+    if (!kept) begin
+      report_error($sformatf("%s: CTRL 0x%08h NODE 0x%08h, expected 0x00000001 0x%08h", name, ctrl, node,
+                             {19'h0, node_y, 3'h0, node_x}));
+      set_node(node_x, node_y);
+      write_register(REG_CTRL, 32'h1);
+    end
+    wait_links_up(name);
+    ahb_check(REG_LINK, 32'h1F);
+  endtask
+
+  // Of every four rounds in a row, one has its rise in each quarter of the clk period. In the first rounds rst_n
+  // falls 1 to 1.75 clk periods after the rise, in the others 2 to 8, and the fabric resets last 2 or 3 cycles.
+  task automatic run_reset_order();
+    int      kept_first;
+    int      kept_later;
+    bit      kept;
+    real     delay_cycles;
+    realtime delay;
+    string   cleared;
+    bring_up(5'd10, 5'd10);
+    enable_router("reset_order");
+    ahb_check(REG_NODE, 32'h0000_0A0A);
+    ahb_check(REG_CTRL, 32'h1);
+    kept_first = 0;
+    kept_later = 0;
+    cleared = "";
+    for (int r = 0; r < ORDER_ROUNDS; r++) begin
+      if (r < ORDER_FIRST_CYCLE_ROUNDS) delay_cycles = 1.0 + real'(r / 4) / 4.0;
+      else delay_cycles = 2.0 + 6.0 * real'(r - ORDER_FIRST_CYCLE_ROUNDS) / real'(ORDER_LATER_ROUNDS - 1);
+      reset_order_round(2 + (r % 4 + r / 4) % 2, delay_cycles, r % 4, kept, delay);
+      if (kept && r < ORDER_FIRST_CYCLE_ROUNDS) kept_first++;
+      if (kept && r >= ORDER_FIRST_CYCLE_ROUNDS) kept_later++;
+      if (!kept) cleared = {cleared, $sformatf(" %.3f", delay)};
+    end
+    $display("reset_order: CTRL and NODE kept in %0d of %0d rounds with rst_n falling 1 to 1.75 clk periods %s",
+             kept_first, ORDER_FIRST_CYCLE_ROUNDS, "after fab_rst_n rose");
+    $display("reset_order: CTRL and NODE kept in %0d of %0d rounds with rst_n falling 2 to 8 clk periods after it",
+             kept_later, ORDER_LATER_ROUNDS);
+    if (cleared != "") $display("reset_order: cleared with rst_n falling these ns after the rise:%s", cleared);
+  endtask
+
   initial begin
     wait_cycles(1);
     case (test)
@@ -3420,6 +3762,8 @@ module tonalite_mdu_tb;
         run_table_write();
         power_up_again("table_write");
         run_link_copies();
+        power_up_again("link copies");
+        run_pipelined_access();
       end
       "starvation": begin
         run_starvation();
@@ -3431,7 +3775,11 @@ module tonalite_mdu_tb;
         power_up_again("lookup_order");
         run_node_move();
       end
-      "router_reset": run_router_reset();
+      "router_reset": begin
+        run_router_reset();
+        power_up_again("router_reset");
+        run_reset_order();
+      end
       "enable_drop": run_enable_drop();
       "fabric_reset": begin
         run_fabric_reset();
@@ -3440,6 +3788,8 @@ module tonalite_mdu_tb;
         run_fabric_cut();
       end
       "fabric_table": run_fabric_table();
+      "pipelined_access": run_pipelined_access();
+      "reset_order": run_reset_order();
       "fabric_cut": begin
         bring_up(5'd10, 5'd10);
         enable_router("fabric_cut");

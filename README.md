@@ -47,8 +47,13 @@ not see it. The last part of `fabric_reset` cuts 140 writes of `CLASS[57]`, `NOD
 and `CTRL` by fabric resets of 2 and 3 cycles, with a master on the same reset that drives other data or zero once the
 pin has fallen, and each register must read back its old value or the written one. It fails on the RTL before the
 mend (some 6 to 8 of 32 early falls in each case, and every late fall with no `clk` edge before the slave samples the
-data) and passes at STAGE_DEPTH 1 and 3. The `clk` side's two-cycle look at the request alone also passes every case,
-so no case shows that its longer fabric reset is needed at the rated clocks. `signoff run`'s coverage
+data) and passes at STAGE_DEPTH 1 and 3. The `clk` side's two-cycle look at a write's request alone also passes every case,
+so no case shows that its longer fabric reset is needed at the rated clocks. `table_write` ends with
+`pipelined_access`: back-to-back `CLASS` reads, each address phase sampled on the edge that ends the previous data
+phase, and writes and random mixes after `CLASS` accesses, each answered within 5 to 8 wait states (20 to 24 for a
+`CLASS` write). It fails on the RTL before the first-look `CLASS` read (reads of 9 wait states). `router_reset` ends with
+`reset_order`: 48 fabric resets of 2 and 3 cycles, each followed 1 to 8 `clk` cycles after its rise by a router reset
+that must keep `CTRL` and `NODE`; it fails on the RTL that cleared them with the `clk` side's longer fabric reset. `signoff run`'s coverage
 and mutation checks pass on both partitions (fifteenth pass, RTL 9011a9b, runs/signoff/mdu_port_*-fifteenth.txt), with
 the stale-class guard mutants killed by `table_write`'s route-copy cases on `xm` and `ym`. The survivors are listed as
 misses: bit 3 of `owed` in the credit return, and the per-entry write of `entry_side`, which no flit reaches after a
