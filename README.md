@@ -136,7 +136,7 @@ for `make model` only.
 | `make partitions` | both partitions through placement |
 | `make final-ns`, `make final-ew` | one partition to GDS, with its hand-off views in `build/LEVEL/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC per mode |
 | `make eco-ns`, `make eco-ew` | a repair round on the routed partition, on its own extraction or on sign-off's SPEF from `ECO_PARASITICS=DIR`; `ECO=1` makes the final stage take its database |
-| `make final-ns ECO=1 PATCH=1 PATCH_PARASITICS=DIR` | the patch stage: slew and hold repair on sign-off's SPEF of the ECO's layout (`DIR` is the `parasitics` folder of a `signoff run` on it), a route of the changed nets alone (violations that the route leaves are mended for up to five rounds by routing the nets at the router's markers again, and any left after those stop the stage), then the final stage and views again; the same for `final-ew` |
+| `make final-ns ECO=1 PATCH=1 PATCH_PARASITICS=DIR` | the patch stage: slew and hold repair on sign-off's SPEF of the ECO's layout (`DIR` is the `parasitics` folder of a `signoff run` on it), a route of the changed nets alone (violations that the route leaves are mended for up to five rounds, and any left after those stop the stage: each round clears the nets at and near the router's markers, in a window that grows by a micron a round, moves the cells under markers that no wire reaches, and routes again; the last round routes every signal net but the clock nets, as the ECO does), then the final stage and views again; the same for `final-ew` |
 | `make place-top`, `make final-top` | the top through placement or to GDS, on the partitions' views, with the top's hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, an SDC per mode; so far run only on a placed top); `TOP_ECO=1` puts the top's ECO stage (repair on the extracted routed top, then a route of the changed nets) ahead of the final stage (run on the ninth pass, whose ECO route was stopped in its fifth round) |
 | `make scan-shift`, `make shift-ir` | the scan chain flush and the scan-shift IR analysis of every level |
 | `make ir-maps` | maps of both IR cases in `runs/pictures/`, from sign-off's `ir` check and from `make shift-ir` |
