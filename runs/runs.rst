@@ -23,7 +23,7 @@ partitions in `partition-fifth-pass.rst`_ and `partition-sixth-pass.rst`_, the t
 `top-eighth-pass.rst`_, the ninth pass, with every level rebuilt, in
 `top-ninth-pass.rst`_, and the tenth, with the partitions' clock pins delayed
 after a first global route, in `top-tenth-pass.rst`_, and the eleventh, with
-every level laid out again on the mended RTL, in `eleventh-pass.rst`_, and the twelfth, with both partitions signed off on the table write that waits, in `twelfth-pass.rst`_, and the thirteenth, with table accesses kept across a fabric reset, in `thirteenth-pass.rst`_, and the fourteenth, with writes cut by a fabric reset dropped and every level laid out again, in `fourteenth-pass.rst`_, and the fifteenth, with the partitions built as ``make signoff`` builds them, in `fifteenth-pass.rst`_. Slack is at SS with 5% OCV
+every level laid out again on the mended RTL, in `eleventh-pass.rst`_, and the twelfth, with both partitions signed off on the table write that waits, in `twelfth-pass.rst`_, and the thirteenth, with table accesses kept across a fabric reset, in `thirteenth-pass.rst`_, and the fourteenth, with writes cut by a fabric reset dropped and every level laid out again, in `fourteenth-pass.rst`_, and the fifteenth, with the partitions built as ``make signoff`` builds them, in `fifteenth-pass.rst`_, and the sixteenth, with the crossing's two regressions mended and the partitions' builds from a clean checkout, in `sixteenth-pass.rst`_. Slack is at SS with 5% OCV
 derates and the setup uncertainty of 26.7 ps; before the clock tree the clocks
 are ideal and the wires estimated, so those figures are not sign-off figures.
 Area is the standard-cell area without taps. Every figure rests on the
@@ -510,6 +510,28 @@ abstract SRAM models and is an estimate.
      - 0
      - 30,684 cells
      - not counted
+   * - `sixteenth pass <sixteenth-pass.rst>`_
+     - mdu_port_ew
+     - 29191ef (RTL 8ec2fc7)
+     - make signoff's build from a clean checkout (passed); sign-off not finished
+     - +6.5 (before the patch, on sign-off's SPEF)
+     - 0
+     - +8.3 (before the patch)
+     - 0
+     - 0
+     - 30,064 cells before the patch
+     - not counted
+   * - `sixteenth pass <sixteenth-pass.rst>`_
+     - mdu_port_ns
+     - 29191ef (RTL 8ec2fc7)
+     - make signoff's build from a clean checkout: patch route leaves 104 router violations, mend not finished
+     - +4.2 (before the patch, on sign-off's SPEF)
+     - 0
+     - +4.7 (before the patch)
+     - 0
+     - 104 router violations
+     - 30,656 cells before the patch
+     - not counted
 
 .. _bench-credit-timing.rst: bench-credit-timing.rst
 .. _top-partition-views.rst: top-partition-views.rst
@@ -542,3 +564,4 @@ abstract SRAM models and is an estimate.
 .. _thirteenth-pass.rst: thirteenth-pass.rst
 .. _fourteenth-pass.rst: fourteenth-pass.rst
 .. _fifteenth-pass.rst: fifteenth-pass.rst
+.. _sixteenth-pass.rst: sixteenth-pass.rst

@@ -7,13 +7,15 @@ hardened port partitions (`mdu_port_ew` twice, `mdu_port_ns` twice) in a pinwhee
 
 ![Top level after placement, eleventh pass: four partitions in a pinwheel around the centre, which holds the top's logic and its 17 SRAMs; the four channel mouths between partitions hold no cells](runs/pictures/tonalite_mdu_eleventh_place.png)
 
-**The design is not signed off.** The RTL last changed in the top alone: a write whose data the AHB-Lite slave
-samples after `fab_rst_n` falls is no longer carried out (fourteenth pass, runs/fourteenth-pass.rst). Both partitions
-were laid out again from synthesis on this RTL, whose partition modules are those of 7806972, with the build that
-`make signoff` runs (fifteenth pass, flow of 102b859, runs/fifteenth-pass.rst). The top has not been laid out on it
-to the end: its last routed database (fourteenth pass) has only sign-off's routing and slack checks, and `make
-signoff`'s build of the top (some six hours) has not run at 102b859 or later. The top's figures in the table therefore
-come from the fourteenth pass before any ECO, or from the ninth pass, a layout of the RTL before 1639773, and are
+**The design is not signed off.** The RTL last changed in the top alone, at 8ec2fc7: a `CLASS` read pipelined after
+another access again takes at most 8 wait states, and a router reset that begins after `fab_rst_n` has risen keeps
+`CTRL` and `NODE` (sixteenth pass, runs/sixteenth-pass.rst). The partitions' modules are those of 7806972, and both
+partitions were signed off on them in the fifteenth pass (RTL 9011a9b, flow 102b859, runs/fifteenth-pass.rst). The
+top has not been laid out on the final RTL: its last routed database (fourteenth pass, RTL 9011a9b) has only
+sign-off's routing and slack checks, and its last finished layout is the ninth pass, of the RTL before 1639773. `make
+signoff` has not been run to its end; in this pass its partition builds ran from a clean checkout, and the patch stage
+of `mdu_port_ns` met the 104 leftover violations that were reported from two other machines (see the first open item).
+The top's figures in the table therefore come from the fourteenth pass before any ECO, or from the ninth pass, and are
 marked so. The table gives each target's latest measured figure and the run that made it. Every figure that involves
 the SRAMs rests on their abstract models and is an estimate.
 
@@ -64,12 +66,19 @@ with a message from the bench rather than pass silently.
 
 The main open items are:
 
-- `make signoff` has not been run to its end from a clean checkout at 102b859 or later. Its partition builds were
-  run with its commands (fifteenth pass, runs/fifteenth-pass.rst); the top's build, some six hours, was not. On two
-  other machines the earlier flow stopped in the patch stage of `mdu_port_ns` with 104 router violations; here the
-  same stage left none, so the mend that the ECO and patch stages now run on leftover violations has not run on a real
-  leftover. A scratch run of it on 23 violations was stopped at its time limit inside its first round, so it is not known to bring a leftover to 0. A build that stops is now a
-  failed item of `make signoff`, and the other levels are still signed off.
+- `make signoff` stops in the patch stage of `mdu_port_ns`, with 104 router violations: a miss. From a clean
+  checkout of 29191ef (stages up to the route stage from 8ec2fc7, the same files) at 4 threads, `mdu_port_ns` ran as
+  reported from two other machines, figure for figure: route 13 iterations to 0, the ECO's full route to 0, then the
+  patch (48 hold buffers, 108 nets changed, one DRT-1231 retry) routed to 404, 137, 135 and 104, and stayed at 104 to
+  its twentieth iteration. The mend of 29191ef gave 104 again in its first round (146 nets cleared, 9 cells moved), and
+  a full route of every signal net but the clock nets on the same leftover also ended at exactly 104, so the leftover
+  is not a routing leftover that any rip-up mends. Its likeliest cause is the guides that the patch's incremental
+  global route gives its new nets (single M3 columns some 18 um long through the SRAM data channel), which every
+  detailed route keeps; a new global route of the changed nets has not been tried (runs/sixteenth-pass.rst). The
+  same build item of `mdu_port_ew` passed, and its `signoff run` had not finished when this was written. The
+  partitions' last sign-off remains that of the fifteenth pass, whose patch stages left no violation. The layouts
+  are not exactly repeatable from run to run on one machine: the fifteenth pass's `mdu_port_ns` mirrored one cell
+  more at placement and its `mdu_port_ew` routed one via more globally, and took other paths from there.
 - The top has not been laid out on the final RTL. On the RTL of 9011a9b and the partitions' views of the fourteenth
   pass it was synthesized, placed, clocked (-71.9 ps, 45,137 cells, hold repair stopped at its cap of 4,487 buffers)
   and globally routed (no congested edge; -54.5 ps after repair, repair's own estimate), and its detailed route ended
@@ -81,7 +90,8 @@ The main open items are:
   routing items failing (runs/fourteenth-pass.rst, runs/signoff/tonalite_mdu-fourteenth-route-stage.txt). The ECO
   and the rest of sign-off have not run on it. The RTL changes since the ninth pass
   are therefore not laid out at the top: the starvation guard (1639773), the class lookups after table writes
-  (7806972), table accesses across a fabric reset (ceb5e61) and the mend of writes cut by a fabric reset (9011a9b).
+  (7806972), table accesses across a fabric reset (ceb5e61), the mend of writes cut by a fabric reset (9011a9b), and
+  the first-look `CLASS` read and the clear of `CTRL` and `NODE` with the pin's own fabric reset (8ec2fc7).
   Of these only the class lookups reach the partitions, where they are laid out and signed off. The last finished
   layout of the top is the ninth pass, of the RTL before 1639773, whose sign-off ended SIGNOFF OPEN
   (runs/signoff/tonalite_mdu-ninth.txt).
@@ -111,7 +121,9 @@ lookups, and the twelfth pass (runs/twelfth-pass.rst) makes a table write wait a
 arrived before it have been looked up, so that they take the old entry whatever the number of classes in turn. The
 thirteenth pass keeps table accesses and their wait across a fabric reset (ceb5e61), and the fourteenth drops a write
 whose data the AHB-Lite slave samples after `fab_rst_n` falls; both change the top's `mdu_cfg` and `mdu_reset` alone.
-We propose to freeze the RTL of the fourteenth pass once the top has been laid out and signed off on it. One limit stands
+The sixteenth pass puts a `CLASS` read on the first look and clears `CTRL` and `NODE` with the pin's own fabric
+reset (8ec2fc7), again in `mdu_cfg` and `mdu_reset` alone. We propose to freeze the RTL of 8ec2fc7 once the top has
+been laid out and signed off on it. One limit stands
 and is listed: credit spacings above 2,048 cycles (B). The floorplans that the freeze would fix are these.
 
 | outline | size | utilization |
