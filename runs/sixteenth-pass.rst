@@ -182,9 +182,12 @@ each a single M3 column 0.57 um wide and some 18 um long (x = 40.47 to
 41.04 um, y = 17.67 to 35.91 um for ``net9572``, whose hold buffer stands
 17 um from its load), through the channel where the input slices' SRAM
 data nets run. So the guides, which every detailed route here keeps, are
-the likeliest cause. A global route of the changed nets anew, with their
-guides thrown away and the channel's congestion counted, is the next thing
-to try, and has not been run. The new mend therefore does not
+the likeliest cause. A new incremental global route of the 82 named nets
+on the saved leftover (each made dirty by reconnecting one of its pins)
+gave back the same 2,063 guides, ``net9572``'s M3 column among them, so the
+global router does not see that channel as full, and the detailed route on
+them was not run. Guides that count the channel's real use, or a detailed
+route of these nets free of their guides, are the next things to try. The new mend therefore does not
 mend this leftover, and the stage still stops on it.
 
 Not run

@@ -74,7 +74,8 @@ The main open items are:
   a full route of every signal net but the clock nets on the same leftover also ended at exactly 104, so the leftover
   is not a routing leftover that any rip-up mends. Its likeliest cause is the guides that the patch's incremental
   global route gives its new nets (single M3 columns some 18 um long through the SRAM data channel), which every
-  detailed route keeps; a new global route of the changed nets has not been tried (runs/sixteenth-pass.rst). The
+  detailed route keeps; a new incremental global route of the named nets gave the same guides, and no route free of
+  them has been tried (runs/sixteenth-pass.rst). The
   same build item of `mdu_port_ew` passed, and its `signoff run` had not finished when this was written. The
   partitions' last sign-off remains that of the fifteenth pass, whose patch stages left no violation. The layouts
   are not exactly repeatable from run to run on one machine: the fifteenth pass's `mdu_port_ns` mirrored one cell
