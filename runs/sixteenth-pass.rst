@@ -149,7 +149,8 @@ repeatable from run to run on one machine, whatever the thread count.
 The 104 leftover markers are those of the report: 50 shorts, 27
 end-of-line keep-outs, 19 metal spacings and 8 cut or end-of-line
 spacings, on M1 (3), M2 (18), M3 (30), M4 (27), M5 (12) and M6 (10), 17 of
-them with VDD or VSS. 15 of them are reached by no signal wire, and the
+them with VDD or VSS (excerpt in ``sixteenth-pass-markers.txt``). 15 of
+them are reached by no signal wire, and the
 cells under them that may move are 9.
 
 The database that the patch's route left was also saved from a copy of the
