@@ -513,13 +513,13 @@ abstract SRAM models and is an estimate.
    * - `sixteenth pass <sixteenth-pass.rst>`_
      - mdu_port_ew
      - 29191ef (RTL 8ec2fc7)
-     - make signoff's build from a clean checkout (passed); sign-off not finished
-     - +6.5 (before the patch, on sign-off's SPEF)
+     - sign-off (make signoff's build from a clean checkout)
+     - +16.2
      - 0
-     - +8.3 (before the patch)
+     - +7.3
      - 0
      - 0
-     - 30,064 cells before the patch
+     - 30,087 cells
      - not counted
    * - `sixteenth pass <sixteenth-pass.rst>`_
      - mdu_port_ns

@@ -9,18 +9,18 @@ mdu_port_ew,bench_vc1_flits_per_cycle,1
 mdu_port_ew,bench_vc2_flits_per_cycle,1
 mdu_port_ew,bench_workload_end_ns,2056.2
 mdu_port_ew,bench_workload_start_ns,724.2
-mdu_port_ew,cell_area_um2,3952.92
+mdu_port_ew,cell_area_um2,3951.65
 mdu_port_ew,core_area_um2,8989.3
 mdu_port_ew,die_area_um2,9235.12
 mdu_port_ew,excepted_endpoints,0
 mdu_port_ew,exceptions,6
-mdu_port_ew,hold_slack_ns,0.006923
+mdu_port_ew,hold_slack_ns,0.007341
 mdu_port_ew,period_ns,0.8888
-mdu_port_ew,power_mw,67.3387
-mdu_port_ew,setup_slack_ns,0.015156
+mdu_port_ew,power_mw,67.3353
+mdu_port_ew,setup_slack_ns,0.016188
 mdu_port_ew,synth_cells,22278
 mdu_port_ew,timed_endpoints,33288
-mdu_port_ew,wire_length_um,263903
+mdu_port_ew,wire_length_um,263796
 mdu_port_ns,bench_credit_return_cycles,5
 mdu_port_ns,bench_credit_to_send_cycles,5
 mdu_port_ns,bench_head_latency_cycles,6

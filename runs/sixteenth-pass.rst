@@ -191,13 +191,20 @@ them was not run. Guides that count the channel's real use, or a detailed
 route of these nets free of their guides, are the next things to try. The new mend therefore does not
 mend this leftover, and the stage still stops on it.
 
+Sign-off of ``mdu_port_ew``
+--------------------------
+
+``signoff run --record -j 5`` on the clean checkout's ``mdu_port_ew``
+(runs/signoff/mdu_port_ew-sixteenth.txt): SIGNOFF PASS with 27 checks
+passed, setup +16.2 ps and hold +7.3 ps (+15.2 and +6.9 on the fifteenth
+pass), 30,087 cells and 5.8% SLVT. The mutation check passes with the same
+survivors as before: bit 3 of ``owed`` and the per-entry write of
+``entry_side``.
+
 Not run
 -------
 
 - The top: no stage of ``tonalite_mdu`` ran in this pass, so none of the
   RTL changes since the ninth pass is laid out at the top, and ``make
   signoff`` did not run to its end.
-- ``signoff run`` on this pass's ``mdu_port_ew``, whose build item passed,
-  was started at -j 5 and had passed 9 checks (``ir`` among them) when the
-  pass was closed; it has no result.
 - The mend's window rounds 3 and 4 and its last round in the stage itself.

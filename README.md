@@ -23,8 +23,8 @@ the SRAMs rests on their abstract models and is an estimate.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +15.2 ps and `mdu_port_ns` +12.6 ps (sign-off, fifteenth pass: RTL 9011a9b, flow 102b859); top of the fourteenth pass (9011a9b) after the clock tree: -71.9 ps (flow's estimate), at global route after repair: -54.5 ps (repair's own measure); routed, before any ECO: -213.1 ps on 1,874 endpoints (sign-off's slack check alone); routed top of the ninth pass (previous RTL) before its ECO: -187.3 ps on 192 endpoints | sign-off of both partitions, fifteenth pass (runs/signoff/mdu_port_*-fifteenth.txt); runs/fourteenth-pass.rst; runs/top-ninth-pass.rst | met in both partitions; open at the top |
-| hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+6.9 ps on `mdu_port_ew` and +10.0 ps on `mdu_port_ns`, fifteenth pass); routed top of the ninth pass (previous RTL): -75.0 ps at FF on 650 endpoints, -79.2 ps at SS (scan hops into the local input's head registers) and -51.7 ps at SS on 1,434 link outputs | sign-off of both partitions, fifteenth pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
+| router clock, setup at SS | 888.8 ps, 3% uncertainty, 5% OCV | `mdu_port_ew` +16.2 ps (sign-off, sixteenth pass: clean checkout of 29191ef) and `mdu_port_ns` +12.6 ps (sign-off, fifteenth pass: RTL 9011a9b, flow 102b859); top of the fourteenth pass (9011a9b) after the clock tree: -71.9 ps (flow's estimate), at global route after repair: -54.5 ps (repair's own measure); routed, before any ECO: -213.1 ps on 1,874 endpoints (sign-off's slack check alone); routed top of the ninth pass (previous RTL) before its ECO: -187.3 ps on 192 endpoints | sign-off of both partitions, fifteenth pass (runs/signoff/mdu_port_*-fifteenth.txt); runs/fourteenth-pass.rst; runs/top-ninth-pass.rst | met in both partitions; open at the top |
+| hold at FF, every mode | 8 ps uncertainty | both partitions met at every corner (+7.3 ps on `mdu_port_ew`, sixteenth pass, and +10.0 ps on `mdu_port_ns`, fifteenth pass); routed top of the ninth pass (previous RTL): -75.0 ps at FF on 650 endpoints, -79.2 ps at SS (scan hops into the local input's head registers) and -51.7 ps at SS on 1,434 link outputs | sign-off of both partitions, fifteenth pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
 | fabric clock, scan clocks | 500 MHz; 200 MHz in five phases | both partitions met in capture and shift at every corner (fifteenth pass). Link and chain pins are timed in test from the scan clock of the partition or level behind them at every level (1639773); the top has not been signed off on that definition | sign-off of both partitions, fourteenth pass | met in both partitions; open at the top |
 | throughput | at least 1.0 flit per cycle per input | 1.000 (bench workload) | sign-off bench check of both partitions, fifteenth pass | met in RTL simulation |
 | head latency | at most 10 cycles | 6 cycles at STAGE_DEPTH 1 (8 at 3) | sign-off bench check, fifteenth pass; `make -f tb/bench.mk bench` at STAGE_DEPTH 3 | met in RTL simulation |
@@ -36,7 +36,7 @@ the SRAMs rests on their abstract models and is an estimate.
 | top outline | square, channels at most 10 um | 243.27 um square, centre 133.93 um, channels 10.00 um | `scripts/check_targets.tcl` on the placed top | met; the routed top of the ninth pass leaves 100 router violations, 70 of them at the partitions' inner edges |
 | static IR, all-port multicast | 3% per rail at 1.25x power (partition 0.8%, top 1.6% at measured power) | `mdu_port_ew` 0.62% and `mdu_port_ns` 0.56% on the worst rail (sign-off, fifteenth pass); routed top of the ninth pass 2.35% on VDD and 2.12% on VSS at the wclk driver of input SRAM slice 5 | sign-off of both partitions, fifteenth pass; runs/top-ninth-pass.rst | met in both partitions; open at the top |
 | static IR, scan shift | partition 1.0%, top 2.0% | `mdu_port_ew` 0.398% VDD, 0.344% VSS, `mdu_port_ns` 0.505%, 0.483%, top 1.570%, 1.432%, all routed, on the top's shift activity (ninth pass, previous RTL; not run on the eleventh) | `make shift-ir`, ninth pass (97740ad, runs/top-ninth-pass.rst) | met on the ninth pass; not rerun |
-| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ns`: SIGNOFF PASS (28 checks); `mdu_port_ew`: SIGNOFF PASS (27 checks) (fifteenth pass, RTL 9011a9b, flow 102b859, recorded). Top: not signed off on the RTL of the fourteenth pass; its last sign-off (ninth pass, previous RTL) was SIGNOFF OPEN with 22 checks passed | runs/signoff/mdu_port_ns-fifteenth.txt, runs/signoff/mdu_port_ew-fifteenth.txt, runs/signoff/tonalite_mdu-ninth.txt, runs/signoff.csv | both partitions signed off; the top open |
+| sign-off | SIGNOFF PASS at every level in all three modes | `mdu_port_ew`: SIGNOFF PASS (27 checks; setup +16.2 ps, hold +7.3 ps, 30,087 cells, 5.8% SLVT) on the build of a clean checkout of 29191ef (RTL 8ec2fc7, sixteenth pass, recorded); `mdu_port_ns`: SIGNOFF PASS (28 checks) on the fifteenth pass (RTL 9011a9b, flow 102b859), while the clean checkout's build stops in its patch stage with 104 router violations. Top: not signed off on the RTL of the fourteenth pass; its last sign-off (ninth pass, previous RTL) was SIGNOFF OPEN with 22 checks passed | runs/signoff/mdu_port_ew-sixteenth.txt, runs/signoff/mdu_port_ns-fifteenth.txt, runs/signoff/tonalite_mdu-ninth.txt, runs/signoff.csv | both partitions signed off, `mdu_port_ns` on the fifteenth pass's layout; `make signoff`'s build of `mdu_port_ns` open; the top open |
 
 Function is checked by the twelve runs of the top-level testbench, which pass at STAGE_DEPTH 1 and 3
 (`make -f tb/bench.mk bench`, and sign-off's bench check on both partitions of the twelfth pass). `starvation` fails
@@ -76,8 +76,9 @@ The main open items are:
   global route gives its new nets (single M3 columns some 18 um long through the SRAM data channel), which every
   detailed route keeps; a new incremental global route of the named nets gave the same guides, and no route free of
   them has been tried (runs/sixteenth-pass.rst). The
-  same build item of `mdu_port_ew` passed, and its `signoff run` had not finished when this was written. The
-  partitions' last sign-off remains that of the fifteenth pass, whose patch stages left no violation. The layouts
+  same build item of `mdu_port_ew` passed, and `signoff run` on it gave SIGNOFF PASS
+  (runs/signoff/mdu_port_ew-sixteenth.txt). The last sign-off of `mdu_port_ns` remains that of the fifteenth pass,
+  whose patch stage left no violation. The layouts
   are not exactly repeatable from run to run on one machine: the fifteenth pass's `mdu_port_ns` mirrored one cell
   more at placement and its `mdu_port_ew` routed one via more globally, and took other paths from there.
 - The top has not been laid out on the final RTL. On the RTL of 9011a9b and the partitions' views of the fourteenth
