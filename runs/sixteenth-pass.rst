@@ -143,8 +143,8 @@ repeatable from run to run on one machine, whatever the thread count.
        route 404, 137, 135, then 104 to its twentieth iteration
    * - build item
      - PASS
-     - not finished: the mend's first round gave 104 again, and the pass
-       was closed in its second
+     - not finished: the mend's first two rounds gave 104 again, and the
+       pass was closed in its third
 
 The 104 leftover markers are those of the report: 50 shorts, 27
 end-of-line keep-outs, 19 metal spacings and 8 cut or end-of-line
@@ -164,7 +164,8 @@ In the stage itself the mend's first round cleared 146 nets (the named
 ones and those with a wire in a marker's box) and moved the 9 cells; its
 route went 1,531, 277, 198, 114 and then 104 to its end. The second round
 found 30 markers reached by no wire, moved 1 cell and cleared 3,002 nets
-(window 1 um), and was still routing when the pass was closed, so the
+(window 1 um); its route went 6,755, 880, 638, 141, 119 and then 104 to
+its end. The third round was running when the pass was closed, so the
 build item of ``mdu_port_ns`` has no result.
 
 So the 104 do not depend on which signal nets are routed again: the same
@@ -207,4 +208,5 @@ Not run
 - The top: no stage of ``tonalite_mdu`` ran in this pass, so none of the
   RTL changes since the ninth pass is laid out at the top, and ``make
   signoff`` did not run to its end.
-- The mend's window rounds 3 and 4 and its last round in the stage itself.
+- The mend's rounds 3 to 5 in the stage itself (the last round's full
+  route ran only in the copy of the stage, as above).

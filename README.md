@@ -70,7 +70,8 @@ The main open items are:
   checkout of 29191ef (stages up to the route stage from 8ec2fc7, the same files) at 4 threads, `mdu_port_ns` ran as
   reported from two other machines, figure for figure: route 13 iterations to 0, the ECO's full route to 0, then the
   patch (48 hold buffers, 108 nets changed, one DRT-1231 retry) routed to 404, 137, 135 and 104, and stayed at 104 to
-  its twentieth iteration. The mend of 29191ef gave 104 again in its first round (146 nets cleared, 9 cells moved), and
+  its twentieth iteration. The mend of 29191ef gave exactly 104 again in its first two rounds (146 nets cleared and 9 cells moved; 3,002 nets
+  and 1 cell), and
   a full route of every signal net but the clock nets on the same leftover also ended at exactly 104, so the leftover
   is not a routing leftover that any rip-up mends. Its likeliest cause is the guides that the patch's incremental
   global route gives its new nets (single M3 columns some 18 um long through the SRAM data channel), which every
