@@ -193,7 +193,7 @@ route of these nets free of their guides, are the next things to try. The new me
 mend this leftover, and the stage still stops on it.
 
 Sign-off of ``mdu_port_ew``
---------------------------
+---------------------------
 
 ``signoff run --record -j 5`` on the clean checkout's ``mdu_port_ew``
 (runs/signoff/mdu_port_ew-sixteenth.txt): SIGNOFF PASS with 27 checks
